@@ -1,0 +1,23 @@
+// Two-stage synchronizer for one level signal
+module hze_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  (* keep *) logic first_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= RESET_VALUE;
+      sync_out <= RESET_VALUE;
+    end else begin
+      first_stage <= async_in;
+      sync_out <= first_stage;
+    end
+  end
+
+endmodule
