@@ -186,9 +186,15 @@ generator drives high in the cycle before an edge at which the packetizer's
 ``clk_rd`` rises. It is captured in a register on ``clk_tdc``. When the captured
 pulse shows that ``phase`` is one step off, the counter holds for one cycle,
 so ``clk_rd`` and ``clk_arr`` stretch once by one ``clk_tdc`` period and never
-get a short pulse. When ``phase`` is already aligned nothing changes. A pulse
-that arrives while ``rst_n`` is asserted loads the whole counter, since no
-logic on the divided clocks is live then.
+get a short pulse. ``win_clk`` stretches with them. When ``phase`` is already
+aligned nothing changes. A pulse that arrives while ``rst_n`` is asserted loads
+the whole counter, since no logic on the divided clocks is live then. That load
+can give ``win_clk`` one irregular period, while ``win_valid`` is 0.
+
+The clock generator repeats ``div_sync`` at least once every 32 ``clk_tdc``
+cycles, always in the cycle before a rising edge of the packetizer's
+``clk_rd``, so every ``rst_n`` assertion of the minimum length holds at least
+one pulse.
 
 The phase counter, the ``div_sync`` register and the ``win_clk`` register are
 not reset by ``rst_n``. They keep running through a reset, so that the
@@ -227,7 +233,15 @@ bins anything.
 ring access that is in flight when ``rst_ring_n`` is asserted may or may not
 take effect, and its response is lost. Ring bytes arriving while
 ``rst_ring_n`` is asserted, and in the 3 ``clk_ring`` cycles after release, are
-dropped.
+dropped. ``ring_out_valid`` is 0 from the first ``clk_ring`` edge of the reset
+until a byte is sent after release.
+
+A ring access to the node's own registers that is in flight when ``rst_n`` is
+asserted is answered with status ``01``, and every register then holds its
+reset value. The ring side sees the release of ``rst_n`` through its
+synchronizer, so a request whose last byte arrives within 4 ``clk_ring``
+cycles after ``rst_n`` rises may still be answered with ``01`` and then has no
+effect. A later request is carried out.
 
 Minimum reset lengths are set by the slowest clock and handshake that each
 reset must clear.
@@ -357,9 +371,11 @@ sequencer then goes through these phases. ``STATUS.PHASE`` shows the phase.
        their records in zone order
      - every record has been sent on ``res_*``
 
-``STATUS.FRAMES`` counts frames that reached the end of the result phase.
+``STATUS.FRAMES`` counts frames that reached the end of the result phase, and
+wraps at 16 bits.
 With ``CTRL.CONTINUOUS`` set, the next frame starts right after the result
-phase. Clearing it lets the current frame finish.
+phase. Clearing it lets the current frame finish, and the sequencer then stays
+idle. Software must do this before it changes a window or a frame setting.
 
 Window programming port
 -----------------------
@@ -581,13 +597,19 @@ Each quadrant ``q`` has a block at ``0x1000 * (q + 1)``.
      - 0
      - timestamps binned; any write clears
 
-The counters are 32 bits wide and saturate. A write of ``START`` while the
-sequencer is not idle is refused. A write to ``COARSE_WIN`` while the sequencer
-is not idle is refused and the descriptor is kept, so a window change always
-takes effect from the next frame. A ``cshift`` outside 3 to 9, or a zero pass
-length, is refused. Reads are allowed at any time. A counter read during a pass
-returns the count of a single cycle. A clear that meets an increment in the
-same cycle leaves the count at 0, so that timestamp is not counted.
+The counters are 32 bits wide and saturate. While the sequencer is not idle,
+a write to ``COARSE_WIN``, ``THRESHOLD``, ``COARSE_CYCLES`` or
+``FINE_CYCLES`` is refused and the register is kept. A window or frame setting
+therefore changes only by a write between frames, and never in the middle of
+one. A ``CTRL`` write while the sequencer is not idle is refused if it sets
+``START`` or changes ``RAW``, and otherwise only changes ``CONTINUOUS``. A
+``cshift`` outside 3 to 9, or a zero pass length, is refused. Reads are allowed
+at any time. A counter read during a pass returns the counter's value at one
+clock edge. A clear that meets an increment in the same cycle leaves the count
+at 0, so that timestamp is not counted.
+
+The timing budgets of every port, with their minimum delays, are derived in
+the document *Timing budgets*.
 
 Quadrant partition ports
 ------------------------

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans, and the design's own
+hazards. Every finding below is fixed in the specification. The last column
+names the test or run that covers each one. None of them has been run at the
+time of writing, and their results are kept in ``runs/``.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The old allocator gave every zone at least 2 granules and served zones
+       first come. With returns in all 64 zones at ``w = 3`` they ask for 192
+       of 128 granules, so zones 42 to 63 get no depth in any frame.
+     - serious
+     - Every zone with a return gets one granule first, then the rest go out
+       one per zone per round up to ``min(8, ceil(w / 2))``.
+     - ``allocate``
+   * - R2
+     - Two updates to one word issued two edges apart put the second read on
+       the edge at which port B writes that word. The datasheet gives no
+       outcome, and the vendor model returns the old data and keeps the write,
+       so simulation hides it.
+     - serious
+     - The bank drops ``A_MEN`` for a same-word read on a write edge, and the
+       two-write history supplies the data.
+     - ``burst``, SRAM wrapper assertion, Murphi bank model
+   * - R3
+     - After reset the root gates are closed, so a ring write of a coarse
+       window reaches descriptor flops without a clock and is lost or hangs.
+       An ungated descriptor clock would leave about 10,750 of 23,000 flops
+       ungated.
+     - serious
+     - A root gate is open during a pass, during a pending access to its
+       quadrant and during ``rst_n``. Descriptor writes have unit gates.
+     - ``config``
+   * - R4
+     - ``div_sync`` fixes only the phase of ``clk_rd``, so our ``clk_arr`` edge
+       can lie 0, 7.5, 15 or 22.5 ns from the array's. At 7.5 ns the 12 ns
+       output budget fails, and a stretched period makes the array take a
+       word twice.
+     - serious
+     - ``clk_arr`` is forwarded as ``win_clk`` and ``win_*`` are timed against
+       it. ``div_sync`` corrects bit 0 of the phase counter only.
+     - ``div_sync``, and the ``func`` SDC timing ``win_*`` against ``win_clk``
+   * - R5
+     - Divider flops at the hub start their tree after about 1 ns of trunk,
+       and their clock to output, a test mux and the long branch add about
+       2 ns. ``clk_rd`` reaches the packer near 6 ns, over the 5.1 ns
+       insertion limit and far outside the 0.3 ns crossing skew.
+     - serious
+     - The divided clocks come from clock gates on the ``clk_tdc`` branch,
+       enabled by a phase counter that is an ordinary ``clk_tdc`` register.
+     - crossing-skew report at both corners and insertion report (not yet
+       run)
+   * - R6
+     - A peak at coarse bin 0 with start 0 asked for a fine start of -128,
+       held as 16,256, so times at the far end of the range fell into the
+       segment.
+     - minor
+     - The segment is moved inside the 14-bit range, and the window test
+       subtracts with a borrow.
+     - ``raw``
+   * - R7
+     - The same coarse bin of every zone mapped to one bank. A wall with a
+       signal fraction above one third overloaded that bank at any FIFO
+       depth.
+     - minor
+     - The bank is ``b[2:1] + z[1:0]``, still one to one within the pool.
+     - ``raw`` (one hot bin per zone, loss reported)
+   * - R8
+     - A closed root gate left the last ingest sample in place, and it
+       entered the next pass.
+     - minor
+     - Ingest valid bits are cleared before the gate closes. Timestamps
+       between passes are dropped and not counted.
+     - ``frames``
+   * - R9
+     - With an asynchronous reset on the output registers, ``rst_n`` just
+       before a ``clk_rd`` edge could clear ``res_valid`` and ``res_data`` bits
+       at different times.
+     - minor
+     - Registers that drive output ports assert and release reset on their
+       own clock edge.
+     - ``reset_tdc``
+   * - R10
+     - With the test muxes after the dividers, the divider flops kept the
+       functional clock in ``shift``.
+     - minor
+     - No divider flops remain after the fix of R5, and the phase counter
+       shifts on ``scan_clk``.
+     - covered by the fix of R5
+   * - R11
+     - The descriptors alone hold 64 x 42 bits, and with the FIFOs and
+       pipelines a quadrant has about 5,500 flops, not 5,000. The core must
+       grow to near 1,800 x 900 um.
+     - minor
+     - The plan uses the larger estimate, and the first synthesis sets the
+       outline.
+     - the first synthesis
+
+Hazards found in the plan
+-------------------------
+
+These cases came from reading the fixed plan against its own pipeline and
+reset rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The forwarding history still holds the last writes of the coarse pass
+       after the allocate scan has read and cleared the pool. The first
+       fine-pass update to a matching word takes the old count instead of 0.
+     - serious
+     - Each history entry has a valid bit, cleared on reset and whenever a
+       scan takes the bank.
+     - ``frames``, Murphi bank model
+   * - H2
+     - ``rst_n`` held the phase counter, so ``clk_rd`` and ``clk_arr`` stopped
+       and the output-port registers never saw the edge that takes their
+       reset. ``res_valid`` could stay high through the reset.
+     - serious
+     - The phase counter, the ``div_sync`` register and the ``win_clk``
+       register run through ``rst_n``. A ``div_sync`` pulse during reset loads
+       the counter.
+     - ``reset_tdc``
+   * - H3
+     - A bin past 65,535 counts was undefined. A long pass wraps it to a small
+       count and moves the peak.
+     - minor
+     - Each 16-bit half saturates at 65,535 on its own, in the RTL and the
+       model.
+     - ``burst``
+   * - H4
+     - A ring write to a coarse window during a frame changes the binning of
+       the pass in progress, and the fine segments no longer match the
+       coarse pass they came from.
+     - minor
+     - The write is refused with status ``10``. The new window is written
+       again between frames.
+     - ``config``
+
+Found sound
+-----------
+
+The review also recomputed these and found them sound. The SRAM read stage
+(5.25 to 5.57 ns clock to output at the slow corner) fits 7.5 ns with 5% OCV
+and the uncertainty. The descriptor lookup, the arbitration and stall loop and
+the forwarding loop each fit one cycle. The latency is 8 of 10 edges. The
+quadrant's pins fit the gap between its north macros. The 2% and 1% shares
+of the IR drop add to 3%. Throughput at 50% occupancy with a FIFO depth of 16
+holds by an analytic estimate, which the ``workload`` run has to confirm.

@@ -1,0 +1,10 @@
+Pattie-HZE
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   timing_budgets
+   design_review
