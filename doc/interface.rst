@@ -427,7 +427,9 @@ low for any time, and the result phase then waits. Nothing is lost.
 Every frame returns records for zones 0 to 255 in order. With ``CTRL.RAW`` 0 a
 zone returns one record, kind 0 or kind 1. With ``CTRL.RAW`` 1 a zone returns
 its raw header, then, if its segment is active, its ``8g`` raw data words for
-``k = 0`` to ``8g - 1``, then its kind 0 or kind 1 record.
+``k = 0`` to ``8g - 1``, then its kind 0 or kind 1 record. The raw header of an
+inactive zone has ``active``, size, shift and start all 0, as its window word
+has.
 
 Peak and centroid
 ~~~~~~~~~~~~~~~~~
@@ -457,7 +459,9 @@ Each zone with a return first gets one granule. The remaining granules of the
 128 are shared out one granule per zone per round, in zone order, to zones
 that have fewer than they asked for, until every zone has what it asked for or
 the pool is empty. Segments are laid out in zone order from granule 0, so
-``base`` of a zone is the sum of ``g`` over the zones below it.
+``base`` of a zone is the sum of ``g`` over the zones below it. A zone
+without a return gets a segment with every field 0, so its ``FINE_SEG`` reads
+0.
 
 A segment of ``g`` granules covers ``2g`` coarse bins centred on the centre of
 coarse bin ``p``:
