@@ -609,8 +609,9 @@ one. A ``CTRL`` write while the sequencer is not idle is refused if it sets
 ``START`` or changes ``RAW``, and otherwise only changes ``CONTINUOUS``. A
 ``cshift`` outside 3 to 9, or a zero pass length, is refused. Reads are allowed
 at any time. A counter read during a pass returns the counter's value at one
-clock edge. A clear that meets an increment in the same cycle leaves the count
-at 0, so that timestamp is not counted.
+clock edge. A counter takes each event one cycle after it happens, so a clear and
+an event that meet within a cycle have a free order: that timestamp may or may
+not be in the count after the clear.
 
 The timing budgets of every port, with their minimum delays, are derived in
 the document *Timing budgets*.
