@@ -277,8 +277,10 @@ out of window, or counted as lost. A timestamp sampled at any other edge is
 dropped and not counted.
 
 Inside a quadrant each lane has an input FIFO of ``LANE_FIFO_DEPTH`` entries
-(16 in this build) with a prefetched head register. A timestamp that finds its
-lane's FIFO full is lost and counted in that lane's ``LOST`` counter. A
+with a prefetched head register beside them, so a lane holds up to
+``LANE_FIFO_DEPTH + 1`` timestamps. A timestamp that finds its lane's FIFO full
+at the start of its cycle is lost and counted in that lane's ``LOST`` counter,
+even when an entry leaves on the same edge. A
 timestamp outside its zone's window is counted in ``OUT_OF_WINDOW`` of its
 quadrant. Every other timestamp increments exactly one bin.
 
@@ -315,7 +317,9 @@ Each bank takes one update per ``clk_tdc`` cycle. When several lanes of a
 quadrant want one bank in the same cycle, a round-robin arbiter for that bank
 grants one. The priority pointer of a bank moves to the lane after the winner.
 A losing lane holds its request and retries in the next cycle, which stalls
-its lookup and bin stages and its FIFO head. Timestamps of one lane are binned
+its lookup and bin stages and its FIFO head. A request keeps its bank through its
+retries and a bank's pointer moves only on a grant, so a waiting lane is
+granted within 3 retries. Timestamps of one lane are binned
 in arrival order. The order between lanes is free.
 
 Latency
