@@ -183,12 +183,14 @@ therefore centred between two ``win_clk`` rising edges.
 
 ``div_sync`` is a pulse, one ``clk_tdc`` cycle wide, that the chip clock
 generator drives high in the cycle before an edge at which the packetizer's
-``clk_rd`` rises. It is captured in a register on ``clk_tdc``. When the captured
-pulse shows that ``phase`` is one step off, the counter holds for one cycle,
+``clk_rd`` rises. It is captured in a register on ``clk_tdc`` at that edge, where our own
+``clk_rd`` should rise too, so ``phase`` should then be even. When ``phase`` is
+odd in the cycle after the capture, the counter holds for one cycle,
 so ``clk_rd`` and ``clk_arr`` stretch once by one ``clk_tdc`` period and never
 get a short pulse. ``win_clk`` stretches with them. When ``phase`` is already
 aligned nothing changes. A pulse that arrives while ``rst_n`` is asserted loads
-the whole counter, since no logic on the divided clocks is live then. That load
+the whole counter with 1, so that ``clk_rd`` rises two edges after the
+capture, since no logic on the divided clocks is live then. That load
 can give ``win_clk`` one irregular period, while ``win_valid`` is 0.
 
 The clock generator repeats ``div_sync`` at least once every 32 ``clk_tdc``
@@ -232,8 +234,10 @@ bins anything.
 ``rst_ring_n`` resets the ring node alone. The frame in progress goes on. A
 ring access that is in flight when ``rst_ring_n`` is asserted may or may not
 take effect, and its response is lost. Ring bytes arriving while
-``rst_ring_n`` is asserted, and in the 3 ``clk_ring`` cycles after release, are
-dropped. ``ring_out_valid`` is 0 from the first ``clk_ring`` edge of the reset
+``rst_ring_n`` is asserted, and in the 3 ``clk_ring`` cycles after release (4
+when the release falls close to a ``clk_ring`` edge), are dropped. A packet cut
+by the reset is dropped, and the node takes the next packet that starts after
+a cycle with ``ring_in_valid`` low. ``ring_out_valid`` is 0 from the first ``clk_ring`` edge of the reset
 until a byte is sent after release.
 
 A ring access to the node's own registers that is in flight when ``rst_n`` is
@@ -496,7 +500,8 @@ The ring carries packets of 7 bytes on ``ring_*_data`` with ``*_valid`` high on
      - copied from the request
    * - 3 to 6
      - write data, high byte first (any value for a read)
-     - read data (for a write, the write data)
+     - read data (for a write, the write data); free when the status is not
+       ``00``
 
 A request whose hop count is 0 is for this node. Any other request leaves with
 its hop count less one, and a response leaves unchanged. A packet that is

@@ -1,0 +1,107 @@
+{
+ "top": "hze_top",
+ "files": [
+  "rtl/hze_pkg.sv",
+  "rtl/hze_clock_gate.sv",
+  "rtl/hze_sram_2p.sv",
+  "rtl/hze_divider.sv",
+  "rtl/hze_peak_engine.sv",
+  "rtl/hze_allocator.sv",
+  "rtl/hze_scan_engine.sv",
+  "rtl/hze_bank_arbiter.sv",
+  "rtl/hze_crossbar.sv",
+  "rtl/hze_bank_pipeline.sv",
+  "rtl/hze_lane_fifo.sv",
+  "rtl/hze_bin_compute.sv",
+  "rtl/hze_descriptors.sv",
+  "rtl/hze_quadrant_regs.sv",
+  "rtl/hze_quadrant.sv",
+  "rtl/hze_clock_mux.sv",
+  "rtl/hze_sync.sv",
+  "rtl/hze_reset_sync.sv",
+  "rtl/hze_handshake_slice.sv",
+  "rtl/hze_config_stage.sv",
+  "rtl/hze_ring_buffer.sv",
+  "rtl/hze_clock_hub.sv",
+  "rtl/hze_ingest.sv",
+  "rtl/hze_sequencer.sv",
+  "rtl/hze_window_port.sv",
+  "rtl/hze_result_merge.sv",
+  "rtl/hze_output_packer.sv",
+  "rtl/hze_ring_node.sv",
+  "rtl/hze_register_file.sv",
+  "rtl/hze_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_tdc",
+   "period_ns": 7.5,
+   "target_ns": 7.5
+  },
+  {
+   "port": "clk_ring",
+   "period_ns": 100.0,
+   "target_ns": 100.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 40.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_ring_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "hze_tb",
+  "files": [
+   "tb/hze_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/raw_ends.hex",
+   "tests/cases/allocate_widths.hex"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=burst",
+   "+test=raw",
+   "+test=allocate",
+   "+test=config",
+   "+test=div_sync",
+   "+test=reset_tdc",
+   "+test=reset_ring",
+   "+test=reset_both",
+   "+test=backpressure",
+   "+test=frames"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/hze_model.py",
+ "macros": [
+  "RM_IHPSG13_2P_256x32_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/hze_top/config.mk",
+  "sdc": [
+   "constraints/hze_top.func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
