@@ -94,7 +94,7 @@
  ],
  "platform": "ihp-sg13g2",
  "flow": {
-  "config": "flow/hze_top/config.mk",
+  "config": "flow/hze_top/synth.tcl",
   "sdc": [
    "constraints/hze_top.func.sdc"
   ]

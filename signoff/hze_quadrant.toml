@@ -1,5 +1,41 @@
 include = "signoff/hze_quadrant.limits.toml"
 design = "designs/hze_quadrant.json"
 
+[files]
+synth = "build/flow/results/ihp-sg13g2/hze_quadrant/base/1_2_yosys.v"
+odb = "build/flow/hze_quadrant/placed.odb"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hze_quadrant.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hze_quadrant.shift.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# quadrant ports meet registers of the top strip, half a clk_tdc period each side
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

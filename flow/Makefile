@@ -1,0 +1,80 @@
+# Quadrant flow on ORFS, from RTL through global placement
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+NUM_CORES ?= 6
+FLOW_CPUS ?=
+LANE_FIFO_DEPTH ?= 16
+
+QUADRANT_DIR := $(PROJECT_DIR)/flow/hze_quadrant
+QUADRANT_CONFIG := $(QUADRANT_DIR)/config.mk
+QUADRANT_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/hze_quadrant/base
+QUADRANT_OUT := $(BUILD_DIR)/hze_quadrant
+include $(QUADRANT_DIR)/rtl.mk
+
+PIN := $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUADRANT_CONFIG) \
+  WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
+
+# A stage's key hashes the contents of its inputs and its settings, and takes
+# in the key of the stage before. A build folder that comes back with other
+# dates is then rebuilt only where something changed.
+key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
+LIBRARY := $(wildcard $(PROJECT_DIR)/flow/lib/*.tcl)
+SYNTH_KEY := $(call key,$(QUADRANT_RTL) $(QUADRANT_DIR)/rtl.mk $(QUADRANT_CONFIG) \
+  $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc,depth $(LANE_FIFO_DEPTH) $(FLOW_HOME))
+FLOORPLAN_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
+  floorplan.tcl tracks.tcl setup.tcl pdn.tcl pdn_check.tcl),$(SYNTH_KEY))
+PLACE_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
+  pins.tcl scan_stitch.tcl place_check.tcl),$(FLOORPLAN_KEY))
+
+# ORFS steps of each stage; the place stage ends with its timing repair
+SYNTH = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+FLOORPLAN = $(ORFS) do-floorplan
+PLACE = $(ORFS) do-place do-3_6_place_repair_timing && \
+  cp $(QUADRANT_RESULTS)/3_6_place_repair_timing.odb $(QUADRANT_OUT)/placed.odb
+
+# $(call stage,NAME,KEY,OUTPUT,COMMAND) runs COMMAND unless OUTPUT exists
+# and was made with KEY
+define stage
+	@mkdir -p $(QUADRANT_OUT)
+	@if [ -f $(3) ] && [ "$$(cat $(QUADRANT_OUT)/$(1).key 2>/dev/null)" = "$(2)" ]; then \
+	  echo "hze_quadrant $(1): up to date"; \
+	else \
+	  rm -f $(QUADRANT_OUT)/$(1).key; \
+	  start=$$(date +%s); \
+	  $(4) && \
+	  echo "$(2)" > $(QUADRANT_OUT)/$(1).key && \
+	  echo "hze_quadrant $(1): $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-report quadrant-check quadrant-clean
+
+quadrant-synth:
+	$(call stage,synth,$(SYNTH_KEY),$(QUADRANT_RESULTS)/1_synth.odb,$(SYNTH))
+
+quadrant-floorplan: quadrant-synth
+	$(call stage,floorplan,$(FLOORPLAN_KEY),$(QUADRANT_RESULTS)/2_floorplan.odb,$(FLOORPLAN))
+
+quadrant-place: quadrant-floorplan
+	$(call stage,place,$(PLACE_KEY),$(QUADRANT_OUT)/placed.odb,$(PLACE))
+
+quadrant-report: quadrant-place
+	for mode in func shift; do \
+	  REPORT_ODB=$(QUADRANT_OUT)/placed.odb REPORT_DIR=$(QUADRANT_OUT) REPORT_MODE=$$mode \
+	  PROJECT_DIR=$(PROJECT_DIR) $(PIN) openroad -no_splash -threads $(NUM_CORES) -exit \
+	    $(QUADRANT_DIR)/report.tcl > $(QUADRANT_OUT)/report_$$mode.log 2>&1 || exit 1; \
+	  cat $(QUADRANT_OUT)/place_$$mode.txt; \
+	done
+	REPORT_ODB=$(QUADRANT_OUT)/placed.odb REPORT_IMAGE=$(QUADRANT_OUT)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_splash -no_settings -gui $(QUADRANT_DIR)/image.tcl > $(QUADRANT_OUT)/image.log 2>&1
+	python3 $(PROJECT_DIR)/scripts/png_palette.py $(QUADRANT_OUT)/placed_full.png $(BUILD_DIR)/hze_quadrant_placed.png
+
+quadrant-check: quadrant-place
+	$(PIN) openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+	  $(QUADRANT_OUT)/placed.odb $(QUADRANT_CONFIG)
+
+quadrant-clean:
+	rm -rf $(BUILD_DIR)/results/ihp-sg13g2/hze_quadrant $(BUILD_DIR)/logs/ihp-sg13g2/hze_quadrant \
+	  $(BUILD_DIR)/reports/ihp-sg13g2/hze_quadrant $(BUILD_DIR)/objects/ihp-sg13g2/hze_quadrant $(QUADRANT_OUT)
