@@ -25,6 +25,9 @@ abc -liberty $liberty -D 7500
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 setundef -zero
 opt_clean -purge
-splitnets -ports
+splitnets
+
+# The netlist reader of the timer takes no parameters on a black box.
+setparam -unset BANKS -unset LANES -unset LANE_FIFO_DEPTH -unset bank -unset lane t:hze_quadrant
 stat -liberty $liberty
 write_verilog -noattr -noexpr -nohex -nodec $out
