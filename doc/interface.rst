@@ -241,7 +241,8 @@ a cycle with ``ring_in_valid`` low. ``ring_out_valid`` is 0 from the first ``clk
 until a byte is sent after release.
 
 A ring access to the node's own registers that is in flight when ``rst_n`` is
-asserted is answered with status ``01``, and every register then holds its
+asserted is answered with status ``01``, or with ``00`` and its result when it
+was carried out before the reset reached it. Every register then holds its
 reset value. The ring side sees the release of ``rst_n`` through its
 synchronizer, so a request whose last byte arrives within 4 ``clk_ring``
 cycles after ``rst_n`` rises may still be answered with ``01`` and then has no
@@ -280,8 +281,8 @@ opening edge. A timestamp sampled at any of these edges is binned, counted as
 out of window, or counted as lost. A timestamp sampled at any other edge is
 dropped and not counted.
 
-Inside a quadrant each lane has an input FIFO of ``LANE_FIFO_DEPTH`` entries
-with a prefetched head register beside them, so a lane holds up to
+Inside a quadrant each lane has an input FIFO of ``LANE_FIFO_DEPTH`` entries (8
+in this build) with a prefetched head register beside them, so a lane holds up to
 ``LANE_FIFO_DEPTH + 1`` timestamps. A timestamp that finds its lane's FIFO full
 at the start of its cycle is lost and counted in that lane's ``LOST`` counter,
 even when an entry leaves on the same edge. A

@@ -300,11 +300,10 @@ module hze_register_file (
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_status <= STATUS_DONE;
-      access_rdata <= '0;
-    end else if (state == STATE_FORWARD) begin
+  // No reset here: an answer whose acknowledge the ring node has already
+  // synchronized must stay intact when rst_n clears the acknowledge.
+  always_ff @(posedge response_clk) begin
+    if (state == STATE_FORWARD) begin
       access_status <= return_status;
       access_rdata <= return_rdata;
     end else begin

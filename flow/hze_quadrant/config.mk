@@ -15,7 +15,7 @@ export VERILOG_FILES = $(QUADRANT_RTL)
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc
 export FLOW_SDC_FILE = $(QUADRANT_DIR)/flow.sdc
 export SDC_FILE = $(FLOW_SDC_FILE)
-LANE_FIFO_DEPTH ?= 16
+LANE_FIFO_DEPTH ?= 8
 export VERILOG_TOP_PARAMS = LANE_FIFO_DEPTH $(LANE_FIFO_DEPTH)
 
 # SRAM banks
