@@ -336,8 +336,10 @@ module hze_allocator (
       width_valid <= 1'b0;
     end else begin
       width_valid <= arrive_second && arrive_row == 2'd3;
-      if (arrive_second) begin
-        mask[{arrive_row, 3'd0} +: 8] <= mask_row;
+      for (int row = 0; row < 4; row++) begin
+        if (arrive_second && arrive_row == 2'(row)) begin
+          mask[8 * row +: 8] <= mask_row;
+        end
       end
     end
   end

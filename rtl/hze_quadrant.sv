@@ -97,6 +97,7 @@ module hze_quadrant #(
 
   // register block
   logic                   coarse_write;
+  logic [15:0]            threshold;
   logic [5:0]             coarse_zone;
   logic [13:0]            coarse_start;
   logic [3:0]             coarse_shift;
@@ -108,6 +109,16 @@ module hze_quadrant #(
   logic [6:0]             window_base;
   logic [2:0]             window_size;
   logic                   window_active;
+
+  // The threshold is steady within a frame, so a register here takes the
+  // strip wire off the allocator's compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= '0;
+    end else begin
+      threshold <= seq_threshold;
+    end
+  end
 
   // Lanes drain after a pass ends, so the allocate phase still bins with
   // the coarse window and the result phase with the fine segment.
@@ -251,7 +262,7 @@ module hze_quadrant #(
     .rst_n           (rst_n),
     .seq_phase       (seq_phase),
     .seq_raw         (seq_raw),
-    .seq_threshold   (seq_threshold),
+    .seq_threshold   (threshold),
     .seq_done        (seq_done),
     .lanes_idle      (lanes_idle),
     .scan_own        (scan_own),

@@ -44,9 +44,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # floorplan
 # A 2:1 core on the site and row grid, 53% filled by the scan-replaced cells
-# of the first synthesis and the four banks.
-export DIE_AREA = 0 0 2086.08 1047.06
-export CORE_AREA = 4.8 3.78 2081.28 1043.28
+# of the first synthesis at LANE_FIFO_DEPTH 8 (706,587 um2) and the four banks
+# (385,067 um2): 268 rows of 3.78 um by 4,221 sites of 0.48 um.
+export DIE_AREA = 0 0 2035.68 1020.60
+export CORE_AREA = 4.8 3.78 2030.88 1016.82
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(QUADRANT_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(QUADRANT_DIR)/setup.tcl
