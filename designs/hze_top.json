@@ -46,7 +46,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 40.0,
    "target_ns": 40.0
   }
  ],
@@ -90,7 +90,8 @@
  "spec": "doc/specification.rst",
  "model": "model/hze_model.py",
  "macros": [
-  "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "hze_quadrant"
  ],
  "platform": "ihp-sg13g2",
  "flow": {
