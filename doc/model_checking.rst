@@ -243,6 +243,13 @@ lane 1 fine bins 3 and 5 (banks 1 and 2), at ``t + 1`` and ``t + 2``, so the
 losing lane has entries behind its held request whichever lane loses. Bin 0
 must count 2 and bins 2 to 5 must count 1, with ``BINNED`` 6 and no loss.
 
+In the testbench, the burst run sends back-to-back and one-apart updates to
+one bin and to both halves of one word, and the frames run checks that the
+first fine counts after the scans start from 0, which covers the first two
+traces in another form. The directed tests for ``bank_one_entry_history``,
+``lane_fixed_priority`` and ``lane_head_not_stalled`` are not written into the
+testbench yet.
+
 Decisions for the specification
 -------------------------------
 
