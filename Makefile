@@ -8,7 +8,7 @@ THREADS ?= 6
 LANE_FIFO_DEPTH ?= 8
 export TMPDIR ?= /tmp
 
-SIGNOFF = signoff run -j $(THREADS)
+SIGNOFF = signoff run -j 8
 QUADRANT_PLACED := $(BUILD_DIR)/flow/hze_quadrant/placed.odb
 TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 
@@ -16,7 +16,28 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
   quadrant-place quadrant-report quadrant-check top-synth early early-quadrant early-top \
   floorplan-check clean
 
-check: model-test function quadrant-place early floorplan-check
+# Every step runs even when one before it failed, so that a landing shows all
+# of its misses; the testbench and the flow run side by side.
+CHECK_STEPS := model-test function-quadrant function-top quadrant-place early-quadrant early-top floorplan-check
+
+check:
+	@mkdir -p $(BUILD_DIR)/check
+	@$(MAKE) --no-print-directory model-test > $(BUILD_DIR)/check/model-test.log 2>&1; echo $$? > $(BUILD_DIR)/check/model-test.rc
+	@( $(MAKE) --no-print-directory function-quadrant > $(BUILD_DIR)/check/function-quadrant.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-quadrant.rc; \
+	   $(MAKE) --no-print-directory function-top > $(BUILD_DIR)/check/function-top.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-top.rc ) & \
+	 $(MAKE) --no-print-directory quadrant-place > $(BUILD_DIR)/check/quadrant-place.log 2>&1; echo $$? > $(BUILD_DIR)/check/quadrant-place.rc; \
+	 wait
+	@$(MAKE) --no-print-directory early-quadrant > $(BUILD_DIR)/check/early-quadrant.log 2>&1; echo $$? > $(BUILD_DIR)/check/early-quadrant.rc
+	@$(MAKE) --no-print-directory early-top > $(BUILD_DIR)/check/early-top.log 2>&1; echo $$? > $(BUILD_DIR)/check/early-top.rc
+	@$(MAKE) --no-print-directory floorplan-check > $(BUILD_DIR)/check/floorplan-check.log 2>&1; echo $$? > $(BUILD_DIR)/check/floorplan-check.rc
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "==== $$step"; tail -n 25 $(BUILD_DIR)/check/$$step.log; \
+	  if [ "$$(cat $(BUILD_DIR)/check/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); echo "$$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "$$step: FAIL"; fi; \
+	done; \
+	echo "check: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 # reference model
 model-test:

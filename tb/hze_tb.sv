@@ -2021,6 +2021,25 @@ module hze_tb;
     check_idle_status();
     check_counters(0);
 
+    // frame settings are refused while a frame runs, and CONTINUOUS is taken
+    set_pass_lengths(6000, 400);
+    wait_edges(50);
+    small_frame(0, 1);
+    wait_state(ARRAY_COARSE, 20000);
+    reg_write(REG_THRESHOLD, 3, STATUS_REFUSED);
+    reg_write(REG_COARSE_CYCLES, 900, STATUS_REFUSED);
+    reg_write(REG_FINE_CYCLES, 500, STATUS_REFUSED);
+    reg_write(REG_CTRL, 2, STATUS_REFUSED);
+    reg_write(REG_CTRL, 4);
+    reg_check(REG_CTRL, 4);
+    reg_write(REG_CTRL, 0);
+    reg_check(REG_THRESHOLD, 8);
+    reg_check(REG_COARSE_CYCLES, 6000);
+    reg_check(REG_FINE_CYCLES, 400);
+    reg_check(REG_STATUS, 2, 32'h7);
+    wait_frames(frames_wanted, 200000);
+    check_idle_status();
+
     // forwarding: hop counts, responses, and a packet queued behind this node's response
     for (int hop = 1; hop < 16 + loop_end_offset; hop += 2)
       check_forwarding({1'b0, 1'(urand(2)), 2'b00, 4'(hop), 16'(urand(65536)), random32()});
