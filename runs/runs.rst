@@ -83,3 +83,4 @@ Records
    q-synth
    q-place-3
    q-place-4
+   bench-mutants

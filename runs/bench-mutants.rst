@@ -1,0 +1,53 @@
+bench-mutants: testbench and mutants on the top
+================================================
+
+``signoff run signoff/hze_top.toml --only lock,design,bench,mutants`` on
+commit ``0b2b064`` (8 threads). All eleven runs pass in 38 s, with
+``bench_lane_occupancy_pct`` 50 and ``bench_lost_timestamps`` 0, and the
+mutants check passes.
+
+The first mutant run failed before any mutant was drawn: with no mutant on,
+every run failed on the netlist that Yosys writes from the RTL, while passing
+on the source. A comparison of the allocator read both ways under random
+inputs found the width mask differing first. The RTL wrote one 8-bit row of
+the mask with a variable part-select, and the written netlist turns that into
+a select that starts below bit 0, which the simulator reads as zero::
+
+    assign _0043_ = _1503_[$signed(_0042_) +: 32];
+
+The rows are now written by constant selects in a loop. The scan engine's unit
+bench then passed on the Yosys netlist too.
+
+A second run added refusals of frame settings during a frame to the config
+run, which caught the mutant that forced ``sequencer_idle`` high in the
+register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - 30 over all modules
+     - 26
+     - 26 (85%)
+   * - 20 in control logic
+     - 16
+     - 14 (70%)
+
+Survivors, each owed a better test:
+
+* ``hze_quadrant_regs``: the clear of ``LOST[1]`` in quadrant 0 stuck at 0, and
+  the clock-gate enable of ``LOST[0]`` stuck at 1. No run clears a ``LOST``
+  counter that holds a count in quadrant 0.
+* ``hze_quadrant_regs``: the address match of a counter clear stuck at 0 in
+  quadrant 2, for the same reason.
+* ``hze_bank_arbiter``: one bit of the round-robin mask stuck at 0. No run
+  holds four lanes on one bank long enough to show unfair grants (the
+  ``lane_fixed_priority`` test of the model-checking document).
+* ``hze_top``: the quadrant root gates held open. This changes only power,
+  which no run observes.
+* ``hze_clock_mux``: the ring root's test clock stuck at 1. Every run keeps
+  ``test_mode`` at 0.
+* ``hze_allocator``: ``ask_valid`` without reset, and the condition of the
+  spare count in the last round inverted (pool exhausted exactly at round 8).
