@@ -5,8 +5,10 @@ The plan was reviewed before any design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, the clock and power plans, and the design's own
 hazards. Every finding below is fixed in the specification. The last column
-names the test or run that covers each one. None of them has been run at the
-time of writing, and their results are kept in ``runs/``.
+names the test or run that covers each one. Every bench run named here passes
+on the RTL (run bench-mutants in ``runs/``). The runs that need a clock tree,
+such as the crossing-skew report, have not been run yet, and the row says
+so.
 
 Findings of the review
 ----------------------

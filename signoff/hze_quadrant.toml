@@ -18,10 +18,10 @@ sdc = ["constraints/hze_quadrant.shift.sdc"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement; functional mode holds the test controls at 0, and shift mode is left to the scan flush simulation, which is not written yet"
 
 # quadrant ports meet registers of the top strip, half a clk_tdc period each side
 [[timing.port]]
