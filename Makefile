@@ -50,7 +50,7 @@ model:
 function: function-quadrant function-top
 
 function-quadrant:
-	$(SIGNOFF) signoff/hze_quadrant.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/hze_quadrant.function
+	$(SIGNOFF) signoff/hze_quadrant.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/hze_quadrant.function
 
 function-top:
 	$(SIGNOFF) signoff/hze_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/hze_top.function

@@ -51,3 +51,20 @@ Survivors, each owed a better test:
   ``test_mode`` at 0.
 * ``hze_allocator``: ``ask_valid`` without reset, and the condition of the
   spare count in the last round inverted (pool exhausted exactly at round 8).
+
+The quadrant's own configuration draws its mutants from the quadrant's modules
+alone, and the top's testbench tests all four copies. Its first mutant run
+caught 25 of 30: one survivor was a clock gate's test enable stuck at 0,
+which only shows in scan shift. With ``test_mode`` held at 0 for functional
+mode, as for ``scan_en``, the run passed (316 s on 7 threads). Its survivors,
+each owed a better test:
+
+* ``hze_bank_pipeline``: bit 25 of the port-B write data stuck at 0 (a high-half
+  count of 512 or more in bank 0).
+* ``hze_quadrant``: the lane terms of ``lanes_idle`` stuck at 1, so a scan could
+  start before the lanes drain. No run keeps a lane busy across the end of a
+  pass long enough to show it.
+* ``hze_bin_compute``: the lookup stage's valid without reset.
+* ``hze_lane_fifo``: the head-free term stuck at 0 in lane 3.
+* ``hze_quadrant_regs``: a counter's gate enable stuck at 1.
+* ``hze_peak_engine``: the zero-peak test of the magnitude field.
