@@ -18,7 +18,9 @@ SRAMs along the north edge with pins facing south, two mirrored along the
 south edge, the logic band between them and every pin in the north gap.*
 
 **Status: not signed off.** The RTL, testbench, models and constraints of both
-levels are in place, and the quadrant is placed at 7.5 ns. Clock trees,
+levels are in place, and the quadrant is placed at 7.5 ns. All eleven bench
+runs pass on the RTL, and the mutant checks of both levels pass with
+survivors that are listed in `runs/bench-mutants.rst`. Clock trees,
 routing, GDS and the whole sign-off run come next; every check that the flow
 has not reached is listed in `signoff/pending`.
 
