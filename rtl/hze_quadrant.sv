@@ -98,6 +98,7 @@ module hze_quadrant #(
   // register block
   logic                   coarse_write;
   logic [15:0]            threshold;
+  logic [2:0]             phase;
   logic [5:0]             coarse_zone;
   logic [13:0]            coarse_start;
   logic [3:0]             coarse_shift;
@@ -110,13 +111,16 @@ module hze_quadrant #(
   logic [2:0]             window_size;
   logic                   window_active;
 
-  // The threshold is steady within a frame, so a register here takes the
-  // strip wire off the allocator's compare.
+  // The threshold is steady within a frame and the scan engine acts on phase
+  // changes, so registers here take the strip wires off the allocator's paths
+  // and only delay each phase by one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= '0;
+      phase <= hze_pkg::PHASE_IDLE;
     end else begin
       threshold <= seq_threshold;
+      phase <= seq_phase;
     end
   end
 
@@ -126,7 +130,7 @@ module hze_quadrant #(
     if (!rst_n) begin
       fine_pass <= 1'b0;
     end else begin
-      fine_pass <= seq_phase >= hze_pkg::PHASE_WINDOW;
+      fine_pass <= phase >= hze_pkg::PHASE_WINDOW;
     end
   end
 
@@ -260,7 +264,7 @@ module hze_quadrant #(
   hze_scan_engine u_scan_engine (
     .clk             (clk),
     .rst_n           (rst_n),
-    .seq_phase       (seq_phase),
+    .seq_phase       (phase),
     .seq_raw         (seq_raw),
     .seq_threshold   (threshold),
     .seq_done        (seq_done),
@@ -305,7 +309,7 @@ module hze_quadrant #(
     .cfg_ack       (cfg_ack),
     .cfg_status    (cfg_status),
     .cfg_rdata     (cfg_rdata),
-    .seq_phase     (seq_phase),
+    .seq_phase     (phase),
     .coarse_write  (coarse_write),
     .coarse_zone   (coarse_zone),
     .coarse_start  (coarse_start),
