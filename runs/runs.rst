@@ -71,6 +71,16 @@ q-place-1 showed no overflow).
      - not run
      - 43,750
      - 707,836
+   * - q-place-5
+     - ``df43f22``
+     - global placement, depth 8
+     - +0.132
+     - 0
+     - 0.002
+     - not run
+     - not run
+     - 43,753
+     - 707,877
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -83,4 +93,5 @@ Records
    q-synth
    q-place-3
    q-place-4
+   q-place-5
    bench-mutants

@@ -13,7 +13,7 @@ register-ring node.
 
 ![Placed quadrant](runs/hze_quadrant_placed.png)
 
-*The quadrant after global placement and timing repair (run q-place-4): two
+*The quadrant after global placement and timing repair (run q-place-5): two
 SRAMs along the north edge with pins facing south, two mirrored along the
 south edge, the logic band between them and every pin in the north gap.*
 
@@ -30,12 +30,12 @@ Figures are from the runs named, on the commit given in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup at the slow corner, placed, with scan, OCV and uncertainty | WNS no worse than -0.375 ns at placement | WNS -0.123 ns, TNS -0.529 ns (7 endpoints) | q-place-4 |
+| Quadrant setup at the slow corner, placed, with scan, OCV and uncertainty | WNS no worse than -0.375 ns at placement | WNS +0.132 ns, TNS 0 (ideal clocks) | q-place-5 |
 | Setup and hold in `func` and `shift`, both corners, routed | 0 ns | not run (no clock tree yet) | |
 | Quadrant size | 18,000 cells planned, 36,000 in the limits | 43,775 logic cells at `LANE_FIFO_DEPTH` 8 | q-synth |
-| Quadrant starting utilization | 53% | 53.2% | q-place-4 |
-| Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | bench `test=workload` |
-| Latency, pin to bin written | 10 `clk_tdc` edges | 8 by construction; the bench checks only that a timestamp at the last edge of a pass is binned | bench `test=frames` |
+| Quadrant starting utilization | 53% | 53.2% | q-place-5 |
+| Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | bench-mutants (`test=workload`) |
+| Latency, pin to bin written | 10 `clk_tdc` edges | 8 by construction; the bench checks only that a timestamp at the last edge of a pass is binned | bench-mutants (`test=frames`) |
 | Skew within each domain | 0.6 ns | not run | |
 | Insertion delay | 5.1 ns | not run | |
 | Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | not run | |
