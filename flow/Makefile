@@ -1,4 +1,4 @@
-# Quadrant flow on ORFS, from RTL through global placement
+# Quadrant flow on ORFS, from RTL to GDS and timing views
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_DIR)/build/flow
@@ -27,12 +27,21 @@ FLOORPLAN_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
   floorplan.tcl tracks.tcl setup.tcl pdn.tcl pdn_check.tcl),$(SYNTH_KEY))
 PLACE_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
   pins.tcl scan_stitch.tcl place_check.tcl),$(FLOORPLAN_KEY))
+CTS_KEY := $(call key,$(addprefix $(QUADRANT_DIR)/, \
+  layout.mk clock_pre.tcl clock_post.tcl),$(PLACE_KEY))
+ROUTE_KEY := $(call key,/dev/null,$(CTS_KEY))
+FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))
 
 # ORFS steps of each stage; the place stage ends with its timing repair
 SYNTH = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 FLOORPLAN = $(ORFS) do-floorplan
 PLACE = $(ORFS) do-place do-3_6_place_repair_timing && \
   cp $(QUADRANT_RESULTS)/3_6_place_repair_timing.odb $(QUADRANT_OUT)/placed.odb
+# The tree starts from the timing-repaired placement, which the stock flow
+# keeps beside 3_place.odb.
+CTS = cp $(QUADRANT_OUT)/placed.odb $(QUADRANT_RESULTS)/3_place.odb && $(ORFS) do-cts
+ROUTE = $(ORFS) do-route
+FINAL = $(ORFS) do-finish && $(ORFS) do-gds
 
 # $(call stage,NAME,KEY,OUTPUT,COMMAND) runs COMMAND unless OUTPUT exists
 # and was made with KEY
@@ -49,7 +58,8 @@ define stage
 	fi
 endef
 
-.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-report quadrant-check quadrant-clean
+.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-cts quadrant-route quadrant-final \
+  quadrant-report quadrant-check quadrant-clean
 
 quadrant-synth:
 	$(call stage,synth,$(SYNTH_KEY),$(QUADRANT_RESULTS)/1_synth.odb,$(SYNTH))
@@ -59,6 +69,15 @@ quadrant-floorplan: quadrant-synth
 
 quadrant-place: quadrant-floorplan
 	$(call stage,place,$(PLACE_KEY),$(QUADRANT_OUT)/placed.odb,$(PLACE))
+
+quadrant-cts: quadrant-place
+	$(call stage,cts,$(CTS_KEY),$(QUADRANT_RESULTS)/4_cts.odb,$(CTS))
+
+quadrant-route: quadrant-cts
+	$(call stage,route,$(ROUTE_KEY),$(QUADRANT_RESULTS)/5_route.odb,$(ROUTE))
+
+quadrant-final: quadrant-route
+	$(call stage,final,$(FINAL_KEY),$(QUADRANT_RESULTS)/6_final.gds,$(FINAL))
 
 quadrant-report: quadrant-place
 	for mode in func shift; do \

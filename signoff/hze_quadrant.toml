@@ -3,7 +3,8 @@ design = "designs/hze_quadrant.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hze_quadrant/base/1_2_yosys.v"
-odb = "build/flow/hze_quadrant/placed.odb"
+odb = "build/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.gds"
 
 # modes
 [[mode]]

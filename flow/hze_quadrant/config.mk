@@ -69,3 +69,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QUADRANT_DIR)/scan_stitch.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(QUADRANT_DIR)/place_check.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and routing, kept apart so that changes to them leave the
+# earlier stages standing
+include $(QUADRANT_DIR)/layout.mk

@@ -1,0 +1,16 @@
+# hze_quadrant on ORFS, settings from the clock tree on
+
+# clock tree
+# Liberty's fanout limit of 8 holds on the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(QUADRANT_DIR)/clock_pre.tcl
+# Port budgets follow the tree, so timing is repaired in the hook once the
+# SDC has been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(QUADRANT_DIR)/clock_post.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
