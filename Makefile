@@ -13,17 +13,20 @@ QUADRANT_PLACED := $(BUILD_DIR)/flow/hze_quadrant/placed.odb
 TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 
 .PHONY: check model model-test function function-quadrant function-top \
-  quadrant-place quadrant-report quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check clean
+  quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-signoff quadrant-views \
+  quadrant-report quadrant-check top-synth early early-quadrant early-top \
+  floorplan-check script-tests four-state scan-flush-quadrant clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
-CHECK_STEPS := model-test function-quadrant function-top quadrant-place early-quadrant early-top floorplan-check
+CHECK_STEPS := model-test script-tests four-state function-quadrant function-top quadrant-place early-quadrant early-top floorplan-check
 
 check:
 	@mkdir -p $(BUILD_DIR)/check
 	@$(MAKE) --no-print-directory model-test > $(BUILD_DIR)/check/model-test.log 2>&1; echo $$? > $(BUILD_DIR)/check/model-test.rc
-	@( $(MAKE) --no-print-directory function-quadrant > $(BUILD_DIR)/check/function-quadrant.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-quadrant.rc; \
+	@( $(MAKE) --no-print-directory script-tests > $(BUILD_DIR)/check/script-tests.log 2>&1; echo $$? > $(BUILD_DIR)/check/script-tests.rc; \
+	   $(MAKE) --no-print-directory four-state > $(BUILD_DIR)/check/four-state.log 2>&1; echo $$? > $(BUILD_DIR)/check/four-state.rc ) & \
+	 ( $(MAKE) --no-print-directory function-quadrant > $(BUILD_DIR)/check/function-quadrant.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-quadrant.rc; \
 	   $(MAKE) --no-print-directory function-top > $(BUILD_DIR)/check/function-top.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-top.rc ) & \
 	 $(MAKE) --no-print-directory quadrant-place > $(BUILD_DIR)/check/quadrant-place.log 2>&1; echo $$? > $(BUILD_DIR)/check/quadrant-place.rc; \
 	 wait
@@ -50,14 +53,31 @@ model:
 function: function-quadrant function-top
 
 function-quadrant:
-	$(SIGNOFF) signoff/hze_quadrant.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/hze_quadrant.function
+	$(SIGNOFF) signoff/hze_quadrant.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/hze_quadrant.function
 
 function-top:
-	$(SIGNOFF) signoff/hze_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/hze_top.function
+	$(SIGNOFF) signoff/hze_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/hze_top.function
 
-# quadrant flow through global placement
-quadrant-place quadrant-report quadrant-check:
+# quadrant flow, stage by stage
+quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-report quadrant-check:
 	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
+
+# whole sign-off of the quadrant, which the top's levels check reads
+QUADRANT_SIGNOFF := $(BUILD_DIR)/signoff/hze_quadrant
+quadrant-signoff: quadrant-final
+	-signoff run signoff/hze_quadrant.toml -j $(THREADS) --out $(QUADRANT_SIGNOFF)
+
+# Timing views from the sign-off parasitics, each corner in a session of its own
+QUADRANT_VIEWS := $(BUILD_DIR)/views/hze_quadrant
+QUADRANT_FINAL := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.odb
+quadrant-views:
+	mkdir -p $(QUADRANT_VIEWS)
+	for corner in slow fast typ; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(QUADRANT_VIEWS) VIEW_ODB=$(QUADRANT_FINAL) \
+	  VIEW_SPEF=$$(ls $(QUADRANT_SIGNOFF)/parasitics/*$$corner*.spef | head -1) \
+	  VIEW_SDC=$(PROJECT_DIR)/flow/hze_quadrant/flow.sdc FUNC_SDC_FILE=$(PROJECT_DIR)/constraints/hze_quadrant.func.sdc \
+	  openroad -no_splash -exit flow/hze_quadrant/views.tcl > $(QUADRANT_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
 
 # top synthesis with the quadrants as black boxes
 top-synth: $(TOP_SYNTH)
@@ -75,9 +95,21 @@ early-quadrant: quadrant-place
 early-top: top-synth
 	$(SIGNOFF) signoff/hze_top.toml --early $(TOP_SYNTH) --out $(BUILD_DIR)/signoff/hze_top.early
 
-# floorplan and scan targets of the placed quadrant, and the checker on a bad input
+# floorplan and scan targets of the placed quadrant
 floorplan-check: quadrant-check
+
+# the project's own checks, each on its bad inputs
+script-tests:
 	python3 -m unittest discover -s tests -p 'test_*.py' -v
+
+# no output unknown after reset, in Icarus
+four-state:
+	python3 scripts/four_state.py
+
+# scan shift through every chain of the routed quadrant
+QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.v
+scan-flush-quadrant: quadrant-final
+	python3 scripts/scan_flush.py hze_quadrant $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_quadrant
 
 clean:
 	rm -rf $(BUILD_DIR)/*

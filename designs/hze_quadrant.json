@@ -68,7 +68,8 @@
    "+test=reset_ring",
    "+test=reset_both",
    "+test=backpressure",
-   "+test=frames"
+   "+test=frames",
+   "+test=hazards"
   ]
  },
  "spec": "doc/specification.rst",

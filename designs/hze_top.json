@@ -84,7 +84,8 @@
    "+test=reset_ring",
    "+test=reset_both",
    "+test=backpressure",
-   "+test=frames"
+   "+test=frames",
+   "+test=hazards"
   ]
  },
  "spec": "doc/specification.rst",

@@ -227,9 +227,14 @@ changes only just after its clock edge. While ``rst_n`` is asserted:
   own registers with status ``01`` (in reset), without a change to any
   register.
 
-After release, every register holds its reset value, the sequencer is idle and
-the SRAM contents are undefined. The first frame clears the pools before it
-bins anything.
+After release, every register of the register map (see Registers) holds its reset
+value, the sequencer is idle and the SRAM contents are undefined. The output
+ports are known from the first edge of their clock after release, with
+``res_data``, ``win_data`` and ``ring_out_data`` at 0. Data and pipeline
+registers whose contents are qualified by a valid bit have no reset, and
+neither have the phase counter, the ``div_sync`` register and the ``win_clk``
+register, which are described above. The first frame clears the pools before
+it bins anything.
 
 ``rst_ring_n`` resets the ring node alone. The frame in progress goes on. A
 ring access that is in flight when ``rst_ring_n`` is asserted may or may not

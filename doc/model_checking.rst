@@ -246,9 +246,12 @@ must count 2 and bins 2 to 5 must count 1, with ``BINNED`` 6 and no loss.
 In the testbench, the burst run sends back-to-back and one-apart updates to
 one bin and to both halves of one word, and the frames run checks that the
 first fine counts after the scans start from 0, which covers the first two
-traces in another form. The directed tests for ``bank_one_entry_history``,
-``lane_fixed_priority`` and ``lane_head_not_stalled`` are not written into the
-testbench yet.
+traces in another form. The hazards run carries every trace above as a
+directed test in zone 0 and bank 0 of one quadrant, with the expected counts
+asserted. Removing the ``A_MEN`` drop leaves the counts correct, since the
+SRAM model returns the old data, so only the wrapper's assertion catches it.
+The bench cannot see the bin stage, so the assertion that a request is granted
+within 3 retries is not written.
 
 Decisions for the specification
 -------------------------------

@@ -68,3 +68,53 @@ each owed a better test:
 * ``hze_lane_fifo``: the head-free term stuck at 0 in lane 3.
 * ``hze_quadrant_regs``: a counter's gate enable stuck at 1.
 * ``hze_peak_engine``: the zero-peak test of the magnitude field.
+
+After the hazards run
+---------------------
+
+A twelfth run, ``hazards``, carries the directed tests of the Murphi
+counterexamples and the tests that these survivors were owed. It clears every
+``LOST`` and ``OUTWIN`` counter while it holds a count, holds four lanes on one
+bank for 400 cycles in turn on each bank, fills a bin of bank 0 past 512, and
+queues a timestamp behind out-of-window ones at the end of a pass. The
+allocate run now has 17 zones that ask for 8 granules, so the pool runs out in
+the last round, and the config run forwards a ring packet on ``scan_clk`` with
+``test_mode`` at 1. Measured on the working tree of ``e0c9adc`` with 3 jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before, all / control
+     - After, all / control
+   * - top
+     - 26 of 30 / 16 of 20
+     - 29 of 30 / 18 of 20
+   * - quadrant
+     - 25 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+Coverage was above the 90% bar before the new run and rose a little at the
+top: lines 99.42% (1,362 of 1,370) and branches 99.01% (599 of 605) at the
+top, lines 99.78% and branches 99.72% in the quadrant.
+
+These survivors stay, each because no port can see it:
+
+* the root gates held open (``sequencer_busy`` stuck at 1) changes power
+  only, which the idle-power report measures,
+* a counter's gate enable stuck at 1 clocks the counter every cycle, but it
+  reloads the same value,
+* ``ask_valid`` and ``lookup_valid`` without reset reload from reset
+  registers at the first clock edge inside ``rst_n``, since the root gates
+  are open during a reset of at least 53 edges,
+* the head-free term of lane 3 only moves an entry between the head and the
+  FIFO during a stall of at most 3 retries, with order and counts unchanged,
+* the zero-peak test of the peak engine is overwritten before any record
+  uses the magnitude.
+
+Lines left uncovered: the saturation of the 32-bit counters (about 4.3e9
+events), a request still high after ``rst_n`` is released (the ring node
+drops it within three ``clk_ring`` edges, less than the minimum reset), a new
+ring request while the previous acknowledge is still seen (at least 14 ring
+cycles separate two answers), and the ``default`` arms of three case
+statements.

@@ -22,7 +22,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched after global placement; functional mode holds the test controls at 0, and shift mode is left to the scan flush simulation, which is not written yet"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement; functional mode holds the test controls at 0, and the chains are traced by the scan flush simulation of the routed netlist (scripts/scan_flush.py)"
 
 # quadrant ports meet registers of the top strip, half a clk_tdc period each side
 [[timing.port]]

@@ -24,4 +24,4 @@ name = "hze_quadrant"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched after global placement; functional mode holds the test controls at 0, and shift mode is left to the scan flush simulation, which is not written yet"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement; functional mode holds the test controls at 0, and the chains are traced by the scan flush simulation of the routed netlist (scripts/scan_flush.py)"

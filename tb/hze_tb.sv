@@ -439,6 +439,7 @@ module hze_tb;
   // ------------------------------------------------------------------
 
   array_state_t array_state = ARRAY_IDLE;
+  bit hold_at_fine_start = 0;
   bit pass_known;
   longint pass_first;
   longint pass_last;
@@ -596,6 +597,9 @@ module hze_tb;
         captured_fstart[zone] = win_data[13:0];
         window_count++;
         if (window_count == 256) begin
+          if (hold_at_fine_start)
+            request_hold(launch + 3);
+          hold_at_fine_start = 0;
           array_state = ARRAY_WINDOWS_DONE;
           plan_fine_recipe();
         end
@@ -753,6 +757,15 @@ module hze_tb;
   int pk_holds = 0;
   int div_sync_requests = 0;
   longint div_sync_not_before = 0;
+  longint hold_edge = NEVER;
+
+  // A div_sync pulse captured at the given edge, at which our phase counter turns odd, so
+  // that the counter holds in the next cycle. The packetizer has to be one cycle off.
+  function automatic void request_hold(longint capture_edge);
+    div_sync_requests = 1;
+    div_sync_not_before = capture_edge;
+    hold_edge = capture_edge;
+  endfunction
   ready_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int ready_low_left = 0;
@@ -898,6 +911,9 @@ module hze_tb;
     check_result_port(last_was_pk, coming_pk);
 
     if (coming_pk && div_sync_requests > 0 && pk_holds == 0 && coming >= div_sync_not_before) begin
+      if (hold_edge != NEVER && coming != hold_edge)
+        fail($sformatf("stimulus plan: div_sync meant for edge %0d goes out at edge %0d", hold_edge, coming));
+      hold_edge = NEVER;
       div_sync = 1;
       div_sync_requests--;
       stretch_allowed_until = coming + 12;
@@ -930,7 +946,11 @@ module hze_tb;
   realtime ring_edge_time = 0;
   bit ring_soonest = 0;
 
+  bit ring_on_scan_clock = 0;
+
   function automatic void ring_tick();
+    if (ring_on_scan_clock)
+      return;
     ring_ticks++;
     if (!ring_live) begin
       ring_partial_count = 0;
@@ -1280,6 +1300,7 @@ module hze_tb;
   endtask
 
   longint lost_read_total;
+  int unsigned lost_read [16];
 
   // Without lost_registers only BINNED and OUT_OF_WINDOW are read: when both are exact,
   // no timestamp can have been lost, and the run saves 16 ring accesses.
@@ -1293,6 +1314,7 @@ module hze_tb;
         if (!lost_registers)
           break;
         reg_read(lost_address(q, lane), data);
+        lost_read[4 * q + lane] = data;
         lost_sum += data;
         if (!lossy_quadrant[q] && data != 0)
           fail($sformatf("LOST[%0d] of quadrant %0d is %0d", lane, q, data));
@@ -1813,7 +1835,9 @@ module hze_tb;
       check_fine_segments(64 * q + 63, 1);
     end
 
-    // frame 2: quadrants 0 and 1 at random widths, 2 all at w = 3, 3 twenty zones asking 8
+    // frame 2: quadrants 0 and 1 at random widths, 2 all at w = 3, 3 seventeen zones asking 8.
+    // Seven rounds take 119 granules, so the pool runs out in the last round and only the
+    // first 9 of the 17 zones get their eighth granule.
     fine_recipe = FINE_BY_TEST;
     reg_write(REG_THRESHOLD, 3);
     clear_plan();
@@ -1825,7 +1849,7 @@ module hze_tb;
       plan_hump(z, first, width, 3 + urand(2));
       plan_hump(64 + z, urand(16), 1 + urand(16), 3);
       plan_hump(128 + z, urand(30), 3, 3);
-      if (z % 3 == 0 && z < 60)
+      if (z % 3 == 0 && z < 51)
         plan_hump(192 + z, 4, 15 + urand(10), 3);
       else if (z % 3 == 1)
         plan_coarse(192 + z, urand(32), 2);
@@ -1843,6 +1867,9 @@ module hze_tb;
       if (exp_size[128 + z] != 2)
         fail($sformatf("zone %0d should hold 2 granules", 128 + z));
     end
+    for (int k = 0; k < 17; k++)
+      if (exp_size[192 + 3 * k] != (k < 9 ? 8 : 7))
+        fail($sformatf("stimulus plan: zone %0d holds %0d granules in the scoreboard", 192 + 3 * k, exp_size[192 + 3 * k]));
     clear_plan();
     for (int zone = 0; zone < 256 + loop_end_offset; zone++) begin
       if (captured_active[zone]) begin
@@ -1915,6 +1942,52 @@ module hze_tb;
     void'(ring_rx.pop_front());
   endtask
 
+  // With test_mode at 1 every register runs on scan_clk and every clock gate is open,
+  // so the ring node still forwards a packet, now on scan_clk edges. Registers that hold
+  // through a closed gate do not hold then, so no register access is made. Both resets
+  // follow, because the clock roots switched under running logic.
+  task automatic check_test_clock();
+    logic [55:0] packet;
+    logic [55:0] received;
+    int count;
+    packet = {1'b0, 1'b1, 2'b00, 4'd5, 16'h1234, 32'h89AB_CDEF};
+    cadence_from_edge = NEVER;
+    align_from_edge = NEVER;
+    ring_on_scan_clock = 1;
+    @(negedge scan_clk);
+    ring_in_valid = 0;
+    test_mode = 1;
+    repeat (4) @(negedge scan_clk);
+    received = 0;
+    count = 0;
+    fork
+      for (int i = 6; i >= 0; i--) begin
+        ring_in_valid = 1;
+        ring_in_data = packet[8 * i +: 8];
+        @(negedge scan_clk);
+        ring_in_valid = 0;
+      end
+      for (int cycle = 0; cycle < 12; cycle++) begin
+        @(posedge scan_clk);
+        #1.0;
+        if (ring_out_valid === 1'b1) begin
+          received = {received[47:0], ring_out_data};
+          count++;
+        end
+      end
+    join
+    if (count != 7 || received !== {packet[55:52], 4'd4, packet[47:0]})
+      fail($sformatf("test_mode 1: packet %014h left as %014h after %0d bytes on scan_clk", packet, received, count));
+    test_mode = 0;
+    ring_on_scan_clock = 0;
+    fork
+      tdc_reset(TDC_RESET_NS);
+      ring_reset(RING_RESET_NS);
+    join
+    ring_wait_after_release();
+    wait_edges(16);
+  endtask
+
   // registers: read-back between frames, refusals, accesses during a frame, forwarding
   task automatic run_config();
     int unsigned data;
@@ -1923,6 +1996,7 @@ module hze_tb;
     longint binned_before;
     longint binned_after;
 
+    check_test_clock();
     reg_check(REG_ID, ID_VALUE);
     reg_check(REG_STATUS, 0);
     reg_check(REG_CTRL, 0);
@@ -2089,6 +2163,7 @@ module hze_tb;
   endtask
 
   task automatic run_div_sync();
+    longint end_launch;
     shift_packetizer(1, 1);
     shift_packetizer(2, 0);
     shift_packetizer(3, 1);
@@ -2108,18 +2183,32 @@ module hze_tb;
     wait_state(ARRAY_COARSE, 20000);
     wait_edges(100);
     shift_packetizer(3, 1);
+
+    // The pass end command is loaded in the cycle in which the counter turns 2; a hold
+    // in the next cycle delays its launch by one edge while the pass keeps its length.
+    pk_holds = 1;
+    wait_edges(3);
+    end_launch = arr_edge;
+    while (end_launch < pass_last + 2)
+      end_launch += 4;
+    request_hold(end_launch - 1);
     wait_state(ARRAY_ALLOCATE, 20000);
     while (window_count < 40)
       wait_edges(1);
     shift_packetizer(1, 1);
+
+    // the same for the fine start command, which follows the last window word
+    pk_holds = 1;
+    wait_edges(3);
+    hold_at_fine_start = 1;
     wait_state(ARRAY_RESULTS, 20000);
     while (frames_done < 1) begin
       div_sync_requests = 1;
       wait_edges(6 + urand(10));
       stretch_allowed_until = -1;
     end
-    if (win_clk_stretches != 4)
-      fail($sformatf("win_clk stretched %0d times for the 4 corrections of one step", win_clk_stretches));
+    if (win_clk_stretches != 6)
+      fail($sformatf("win_clk stretched %0d times for the 6 corrections of one step", win_clk_stretches));
     check_idle_status();
     check_counters(0);
   endtask
@@ -2365,6 +2454,57 @@ module hze_tb;
       end
     end
 
+    // rst_n while the last bytes of a read are still arriving, so the node sees the
+    // reset between taking the request and raising it to the register file
+    for (int left = 0; left < 3 + loop_end_offset; left++) begin
+      logic [55:0] response;
+      ring_rx.delete();
+      ring_send(request_packet(0, REG_ID, 0, 0));
+      while (ring_tx.size() > left)
+        ring_wait_ticks(1);
+      tdc_reset(TDC_RESET_NS);
+      status = STATUS_LOST;
+      for (int waited = 0; waited < 30 && status == STATUS_LOST; waited++) begin
+        ring_wait_ticks(1);
+        foreach (ring_rx[i]) begin
+          if (ring_rx[i][55]) begin
+            response = ring_rx[i];
+            status = response[53:52];
+          end
+        end
+      end
+      ring_rx.delete();
+      if (status == STATUS_LOST)
+        fail($sformatf("no response to an ID read with %0d bytes to go at rst_n", left));
+      else if (status != STATUS_IN_RESET && !(status == STATUS_DONE && response[31:0] == ID_VALUE))
+        fail($sformatf("ID read with %0d bytes to go at rst_n answered %014h", left, response));
+    end
+
+    // rst_ring_n in every second cycle of a write that goes out to a quadrant: the access
+    // may or may not take effect, its answer is lost, and the next request gets its own
+    for (int offset = 20; offset < 56 + loop_end_offset; offset += 2) begin
+      int unsigned value;
+      int unsigned kept;
+      value = ((3 + offset % 7) << 16) | (37 * offset);
+      kept = (mirror_cshift[65] << 16) | mirror_cstart[65];
+      ring_rx.delete();
+      ring_send(request_packet(1, window_address(65), value, 0));
+      while (ring_tx.size() > 0)
+        ring_wait_ticks(1);
+      @(posedge clk_ring);
+      wait_edges(offset);
+      #1.0;
+      ring_reset(RING_RESET_NS);
+      ring_wait_after_release();
+      ring_rx.delete();
+      reg_read(window_address(65), data);
+      if (data != kept && data != value)
+        fail($sformatf("COARSE_WIN of zone 65 is %08h after rst_ring_n at offset %0d, neither %08h nor %08h", data,
+                       offset, kept, value));
+      mirror_cstart[65] = data[13:0];
+      mirror_cshift[65] = data[19:16];
+    end
+
     reg_write(REG_THRESHOLD, 6);
     set_pass_lengths(400, 300);
     small_frame(1, 8);
@@ -2482,6 +2622,210 @@ module hze_tb;
     check_counters(0);
   endtask
 
+  // bank and lane hazards: the model-checking traces, fair arbitration, counter clears
+  localparam int LANE_FIFO_DEPTH = 8;
+  localparam int BURST_CYCLES = 400;
+
+  // The array learns that a pass is open from the start command it captures on win_clk,
+  // so a lane plan starts this many edges after the pass opens.
+  localparam int PLAN_START_DELAY = 3;
+
+  function automatic void expect_fine(int zone, int index, int count);
+    if (fine_hist[zone][index] != count)
+      fail($sformatf("stimulus plan: fine bin %0d of zone %0d holds %0d timestamps, the test needs %0d",
+                     index, zone, fine_hist[zone][index], count));
+  endfunction
+
+  // all four lanes of a quadrant at full rate on one bank: zones 16k + 4l at coarse bin 2k go to bank k
+  function automatic void plan_bank_burst(int quadrant, int bank);
+    for (int l = 0; l < 4 + loop_end_offset; l++)
+      plan_coarse(64 * quadrant + 16 * bank + 4 * l, 2 * bank, BURST_CYCLES, 4 * quadrant + l);
+  endfunction
+
+  // A waiting lane is granted within 3 retries, so over a burst the LOST counts of the
+  // four lanes can differ by no more than the FIFO, its head and the two stages behind it.
+  function automatic void check_fair_loss(int quadrant, int bursts);
+    int unsigned low;
+    int unsigned high;
+    low = lost_read[4 * quadrant];
+    high = low;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lost_read[4 * quadrant + lane] < low)
+        low = lost_read[4 * quadrant + lane];
+      if (lost_read[4 * quadrant + lane] > high)
+        high = lost_read[4 * quadrant + lane];
+    end
+    note($sformatf("quadrant %0d after %0d bank bursts: LOST %0d %0d %0d %0d", quadrant, bursts, lost_read[4 * quadrant],
+                   lost_read[4 * quadrant + 1], lost_read[4 * quadrant + 2], lost_read[4 * quadrant + 3]));
+    if (low == 0)
+      fail($sformatf("stimulus plan: a lane of quadrant %0d lost nothing in the bank bursts", quadrant));
+    if (high - low > bursts * (LANE_FIFO_DEPTH + 4))
+      fail($sformatf("LOST of the lanes of quadrant %0d spread from %0d to %0d after %0d bursts on one bank each",
+                     quadrant, low, high, bursts));
+  endfunction
+
+  // the four lanes on bank 0 for BURST_CYCLES cycles, read between the passes
+  task automatic check_bank_burst(int quadrant);
+    int unsigned data;
+    longint lost_sum;
+    lost_sum = 0;
+    for (int lane = 0; lane < 4 + loop_end_offset; lane++) begin
+      reg_read(lost_address(quadrant, lane), data);
+      lost_read[4 * quadrant + lane] = data;
+      lost_sum += data;
+    end
+    reg_read(binned_address(quadrant), data);
+    if (longint'(data) + lost_sum != 4 * BURST_CYCLES)
+      fail($sformatf("quadrant %0d: BINNED %0d + LOST %0d after the bank 0 burst, expected %0d", quadrant, data, lost_sum,
+                     4 * BURST_CYCLES));
+    check_fair_loss(quadrant, 1);
+  endtask
+
+  task automatic run_hazards();
+    fine_recipe = FINE_BY_TEST;
+    reg_write(REG_THRESHOLD, 1);
+    for (int q = 0; q < 4 + loop_end_offset; q++)
+      set_window(64 * q, 0, 3);
+
+    // Frame 1. Zone 0 of every quadrant gets fine segment 0 of one granule at fstart 0
+    // and fshift 0, so fine bins 0 and 1 are word 0 of bank 0 and bins 8 and 9 word 1.
+    // Quadrants 0 and 1 leave a count in the forwarding history at the end of the coarse
+    // pass (word 0 as the youngest, then as the older entry), quadrants 2 and 3 put
+    // their lanes on one bank and then update one word two cycles apart.
+    clear_plan();
+    plan_coarse(0, 0, 5, 0);
+    plan_coarse(64, 0, 5, 4);
+    plan_coarse(64, 8, 1, 4);
+    for (int bank = 0; bank < 4 + loop_end_offset; bank++) begin
+      if (bank == 0)
+        plan_bank_burst(2, 0);
+      plan_bank_burst(3, bank);
+    end
+    lossy_quadrant[2] = 1;
+    lossy_quadrant[3] = 1;
+    set_pass_lengths(plan_length() + 8, 700);
+    traffic = TRAFFIC_QUEUE;
+    lane_paced = 1;
+    start_frame(1);
+    wait_state(ARRAY_ALLOCATE, 20000);
+    clear_plan();
+    for (int lane = 0; lane < 16 + loop_end_offset; lane++)
+      plan_idle(lane, 500);
+    plan_fine(0, 0, 1, 0);
+    plan_fine(0, 1, 1, 0);
+    plan_fine(64, 0, 1, 4);
+    plan_fine(64, 1, 1, 4);
+    plan_fine(128, 0, 1, 8);
+    plan_idle(8, 1);
+    plan_fine(128, 0, 1, 8);
+    plan_fine(192, 0, 1, 12);
+    plan_idle(12, 1);
+    plan_fine(192, 1, 1, 12);
+    for (int q = 0; q < 4 + loop_end_offset; q++)
+      plan_time(64 * q + 63, 4000, 2, 4 * q + 3);
+    wait_edges(100);
+    check_bank_burst(2);
+    wait_state(ARRAY_RESULTS, 40000);
+    expect_fine(0, 0, 1);
+    expect_fine(0, 1, 1);
+    expect_fine(64, 0, 1);
+    expect_fine(64, 1, 1);
+    expect_fine(128, 0, 2);
+    expect_fine(192, 0, 1);
+    expect_fine(192, 1, 1);
+    wait_frames(frames_wanted, 200000);
+    check_idle_status();
+    check_counters();
+    check_fair_loss(3, 4);
+
+    // every counter holds a count; cleared here, frame 2 finds them at 0
+    for (int q = 0; q < 4 + loop_end_offset; q++) begin
+      if (q >= 2) begin
+        for (int lane = 0; lane < 4 + loop_end_offset; lane++)
+          reg_write(lost_address(q, lane), 32'hFFFF_FFFF);
+        for (int lane = 4 * q; lane < 4 * q + 4; lane++)
+          offered[lane] = 0;
+      end
+      reg_write(out_of_window_address(q), 0);
+      reg_write(binned_address(q), 1);
+      lossy_quadrant[q] = 0;
+    end
+
+    // Frame 2. Quadrant 0 runs its lanes on each bank in turn and ends the pass with one
+    // lane held behind another on bank 0, so that a timestamp for bank 3 is still queued
+    // behind out-of-window ones when bank 0 falls idle; the allocation must still count it.
+    // Quadrant 1 repeats the bank 0 burst. In the fine pass, quadrants 0 and 1 update words
+    // 0, 1, 0 and words 0, 1, 0 with the other half on consecutive cycles, and quadrants 2
+    // and 3 start two lanes on one word with their next timestamps queued behind.
+    clear_plan();
+    for (int bank = 0; bank < 4 + loop_end_offset; bank++)
+      plan_bank_burst(0, bank);
+    plan_bank_burst(1, 0);
+    plan_coarse(128, 0, 5, 8);
+    plan_coarse(192, 0, 5, 12);
+    plan_idle(0, 60);
+    plan_align(0, 3);
+    plan_coarse(4, 0, 4, 1);
+    plan_coarse(0, 0, 6, 0);
+    plan_time(0, 9000, 8, 0);
+    plan_coarse(62, 10, 1, 0);
+    lossy_quadrant[0] = 1;
+    lossy_quadrant[1] = 1;
+    set_pass_lengths(plan_length() + PLAN_START_DELAY, 1300);
+    start_frame(1);
+    wait_state(ARRAY_ALLOCATE, 20000);
+    clear_plan();
+    for (int lane = 0; lane < 16 + loop_end_offset; lane++)
+      plan_idle(lane, 500);
+    plan_fine(0, 0, 1, 0);
+    plan_fine(0, 8, 1, 0);
+    plan_fine(0, 0, 1, 0);
+    plan_idle(1, 20);
+    plan_fine(4, 1, 600, 1);
+    plan_fine(64, 0, 1, 4);
+    plan_fine(64, 8, 1, 4);
+    plan_fine(64, 1, 1, 4);
+    plan_fine(128, 0, 1, 8);
+    plan_fine(128, 2, 1, 8);
+    plan_fine(128, 4, 1, 8);
+    plan_fine(128, 0, 1, 9);
+    plan_fine(128, 3, 1, 9);
+    plan_fine(128, 5, 1, 9);
+    plan_fine(192, 0, 1, 14);
+    plan_fine(192, 2, 1, 14);
+    plan_fine(192, 4, 1, 14);
+    plan_fine(192, 0, 1, 15);
+    plan_fine(192, 3, 1, 15);
+    plan_fine(192, 5, 1, 15);
+    wait_edges(100);
+    check_bank_burst(1);
+    reg_write(binned_address(2), 0);
+    wait_state(ARRAY_RESULTS, 40000);
+    expect_fine(0, 0, 2);
+    expect_fine(0, 8, 1);
+    expect_fine(4, 1, 600);
+    expect_fine(64, 0, 1);
+    expect_fine(64, 8, 1);
+    expect_fine(64, 1, 1);
+    for (int zone = 128; zone < 256; zone += 64) begin
+      expect_fine(zone, 0, 2);
+      for (int index = 2; index < 6; index++)
+        expect_fine(zone, index, 1);
+    end
+    if (exp_binned[2] != 6)
+      fail($sformatf("stimulus plan: quadrant 2 should bin 6 timestamps in the fine pass, not %0d", exp_binned[2]));
+    wait_frames(frames_wanted, 200000);
+    check_idle_status();
+    check_counters();
+    check_fair_loss(0, 4);
+    for (int q = 0; q < 2; q++) begin
+      for (int lane = 0; lane < 4 + loop_end_offset; lane++) begin
+        reg_write(lost_address(q, lane), 0);
+        reg_check(lost_address(q, lane), 0);
+      end
+    end
+  endtask
+
   // one process per run keeps each coroutine small enough to compile
   bit run_started = 0;
   bit run_finished = 0;
@@ -2582,6 +2926,15 @@ module hze_tb;
     if (test_name == "frames") begin
       known_run = 1;
       run_frames();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "hazards") begin
+      known_run = 1;
+      run_hazards();
       run_finished = 1;
     end
   end
