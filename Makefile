@@ -15,7 +15,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 .PHONY: check model model-test function function-quadrant function-top \
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-signoff quadrant-views \
   quadrant-report quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check script-tests four-state scan-flush-quadrant clean
+  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
@@ -105,6 +105,20 @@ script-tests:
 # no output unknown after reset, in Icarus
 four-state:
 	python3 scripts/four_state.py
+
+# flat timing across both levels and the crossing-skew report, from the
+# final netlists and parasitics that each level's sign-off run writes
+TOP_SIGNOFF := $(BUILD_DIR)/signoff/hze_top
+FLAT := python3 scripts/flat_sta.py --design hze_top --threads $(THREADS) \
+  --netlist $(TOP_SIGNOFF)/layout/final.v --netlist $(QUADRANT_SIGNOFF)/layout/final.v \
+  --spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+  --spef 'u_quad*=$(QUADRANT_SIGNOFF)/parasitics/{corner}.spef' \
+  --sdc 'constraints/hze_top.{mode}.sdc'
+flat-timing:
+	$(FLAT) --modes func shift --check timing --out $(BUILD_DIR)/flat/timing
+
+crossing-skew:
+	$(FLAT) --modes func --check clocks --out $(BUILD_DIR)/flat/clocks
 
 # scan shift through every chain of the routed quadrant
 QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.v

@@ -160,6 +160,19 @@ reset rules.
      - The write is refused with status ``10``. The new window is written
        again between frames.
      - ``config``
+   * - H5
+     - The first synthesis gave 43,753 logic cells for the quadrant, against
+       the plan's 18,000, mostly in the six 64:1 read ports of the
+       descriptor table (the plan counted four). At 53% the quadrant is
+       2,035.68 um wide, and four of them with 30 um channels need
+       8,241.60 um with the die margins, against the plan's 7.35 mm.
+     - serious
+     - The top die grows to 8,241.60 x 1,171.80 um. The quadrant stays
+       within the 1.5 times its limit of 36,000 cells that sign-off allows,
+       so the RTL is frozen as it is. Merging the register read port into the
+       scan port and narrowing the lane ports would save an estimated 6,000 to
+       7,000 cells, not enough to reach 7.35 mm.
+     - runs q-synth, q-place-5, the top layout
 
 Found sound
 -----------
