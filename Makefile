@@ -15,7 +15,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 .PHONY: check model model-test function function-quadrant function-top \
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-signoff quadrant-views \
   quadrant-report quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew clean
+  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
@@ -119,6 +119,13 @@ flat-timing:
 
 crossing-skew:
 	$(FLAT) --modes func --check clocks --out $(BUILD_DIR)/flat/clocks
+
+# standard-cell power idle against full load, and the share of gated flops
+idle-power:
+	python3 scripts/idle_power.py $(TOP_SIGNOFF)/layout/final.v $(QUADRANT_SIGNOFF)/layout/final.v \
+	  --spef $(TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  $(foreach q,0 1 2 3,--spef u_quad$(q)=$(QUADRANT_SIGNOFF)/parasitics/typ_1p20V_25C.spef) \
+	  --out $(BUILD_DIR)/power
 
 # scan shift through every chain of the routed quadrant
 QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.v

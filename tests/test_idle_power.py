@@ -1,0 +1,64 @@
+"""The idle-power report counts gated flops exactly and fails on a bad netlist or an idle window with open gates."""
+import pathlib
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "idle_power.py"
+CASES = ROOT / "tests" / "cases"
+
+
+def report(netlist, *options):
+    with tempfile.TemporaryDirectory() as out:
+        return subprocess.run([sys.executable, str(SCRIPT), str(CASES / netlist), "--top", "small_top",
+                               "--sdc", str(CASES / "small.sdc"), "--scope", "small_tb/dut", "--out", out,
+                               *options],
+                              capture_output=True, text=True)
+
+
+class GatingCount(unittest.TestCase):
+    def test_gated_design_passes(self):
+        result = report("gating_good.v", "--gating-only")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertRegex(result.stdout, r"small_top\s+1\s+0\s+0\.0%")
+        self.assertRegex(result.stdout, r"u_quad1\s+5\s+5\s+100\.0%")
+        self.assertRegex(result.stdout, r"overall\s+11\s+10\s+90\.9%")
+
+    def test_mostly_ungated_design_fails(self):
+        result = report("gating_bad.v", "--gating-only")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertRegex(result.stdout, r"u_quad1\s+5\s+0\s+0\.0%")
+        self.assertIn("ungated: 5 flops of u_quad1 clocked from port clk_tdc", result.stdout)
+        self.assertIn("FAIL 45.5% of flops are behind a clock gate, below 90%", result.stdout)
+
+    def test_unknown_cell_cannot_be_counted(self):
+        with tempfile.TemporaryDirectory() as folder:
+            netlist = pathlib.Path(folder) / "unknown.v"
+            netlist.write_text((CASES / "gating_good.v").read_text().replace("sg13g2_buf_1", "clock_buffer"))
+            result = subprocess.run([sys.executable, str(SCRIPT), str(netlist), "--top", "small_top",
+                                     "--gating-only", "--out", folder], capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("can't compute: instance u_clk_buf in small_quad is of cell clock_buffer", result.stdout)
+
+
+class IdlePower(unittest.TestCase):
+    def test_idle_window_with_closed_gates_passes(self):
+        result = report("gating_good.v", "--full-vcd", str(CASES / "power_full.vcd"),
+                        "--idle-vcd", str(CASES / "power_idle_closed.vcd"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"u_quad0\s+\d+\.\d+\s+0\.000\s+0\.0%")
+        self.assertIn("idle power: PASS", result.stdout)
+
+    def test_idle_window_with_open_gates_fails(self):
+        result = report("gating_good.v", "--full-vcd", str(CASES / "power_full.vcd"),
+                        "--idle-vcd", str(CASES / "power_idle_open.vcd"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("full window: 100.0% of pins annotated", result.stdout)
+        self.assertRegex(result.stdout, r"FAIL idle standard-cell power is \d+\.\d+% of full load, above 15%")
+        self.assertNotIn("behind a clock gate, below", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
