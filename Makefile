@@ -13,7 +13,8 @@ QUADRANT_PLACED := $(BUILD_DIR)/flow/hze_quadrant/placed.odb
 TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 
 .PHONY: check model model-test function function-quadrant function-top \
-  quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-signoff quadrant-views \
+  quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-parasitics quadrant-eco \
+  quadrant-signoff quadrant-views \
   quadrant-report quadrant-check top-synth early early-quadrant early-top \
   floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power clean
 
@@ -62,14 +63,23 @@ function-top:
 quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-report quadrant-check:
 	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
 
+# The timing ECO repairs the routed quadrant against the parasitics that
+# sign-off extracts from it.
+quadrant-parasitics: quadrant-final
+	signoff run signoff/hze_quadrant.toml -D variant=base -j $(THREADS) --only parasitics \
+	  --out $(BUILD_DIR)/signoff/hze_quadrant.base
+
+quadrant-eco: quadrant-parasitics
+	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
+
 # whole sign-off of the quadrant, which the top's levels check reads
 QUADRANT_SIGNOFF := $(BUILD_DIR)/signoff/hze_quadrant
-quadrant-signoff: quadrant-final
+quadrant-signoff: quadrant-eco
 	-signoff run signoff/hze_quadrant.toml -j $(THREADS) --out $(QUADRANT_SIGNOFF)
 
 # Timing views from the sign-off parasitics, each corner in a session of its own
 QUADRANT_VIEWS := $(BUILD_DIR)/views/hze_quadrant
-QUADRANT_FINAL := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.odb
+QUADRANT_FINAL := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.odb
 quadrant-views:
 	mkdir -p $(QUADRANT_VIEWS)
 	for corner in slow fast typ; do \
@@ -128,8 +138,8 @@ idle-power:
 	  --out $(BUILD_DIR)/power
 
 # scan shift through every chain of the routed quadrant
-QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.v
-scan-flush-quadrant: quadrant-final
+QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.v
+scan-flush-quadrant: quadrant-eco
 	python3 scripts/scan_flush.py hze_quadrant $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_quadrant
 
 clean:

@@ -31,6 +31,10 @@ CTS_KEY := $(call key,$(addprefix $(QUADRANT_DIR)/, \
   layout.mk clock_pre.tcl clock_post.tcl),$(PLACE_KEY))
 ROUTE_KEY := $(call key,/dev/null,$(CTS_KEY))
 FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))
+# The ECO repairs against the parasitics that sign-off extracted from the
+# final database, so they are among its inputs.
+ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.base/parasitics
+ECO_KEY := $(call key,$(QUADRANT_DIR)/eco.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef),$(FINAL_KEY))
 
 # ORFS steps of each stage; the place stage ends with its timing repair
 SYNTH = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -42,6 +46,12 @@ PLACE = $(ORFS) do-place do-3_6_place_repair_timing && \
 CTS = cp $(QUADRANT_OUT)/placed.odb $(QUADRANT_RESULTS)/3_place.odb && $(ORFS) do-cts
 ROUTE = $(ORFS) do-route
 FINAL = $(ORFS) do-finish && $(ORFS) do-gds
+ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/hze_quadrant/eco
+ECO = rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+  cp $(QUADRANT_RESULTS)/6_final.odb $(QUADRANT_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
+  $(ORFS) FLOW_VARIANT=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) run RUN_SCRIPT=$(QUADRANT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds
 
 # $(call stage,NAME,KEY,OUTPUT,COMMAND) runs COMMAND unless OUTPUT exists
 # and was made with KEY
@@ -58,7 +68,7 @@ define stage
 	fi
 endef
 
-.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-cts quadrant-route quadrant-final \
+.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-eco \
   quadrant-report quadrant-check quadrant-clean
 
 quadrant-synth:
@@ -78,6 +88,10 @@ quadrant-route: quadrant-cts
 
 quadrant-final: quadrant-route
 	$(call stage,final,$(FINAL_KEY),$(QUADRANT_RESULTS)/6_final.gds,$(FINAL))
+
+# The top Makefile runs sign-off's extraction between the final stage and this one.
+quadrant-eco:
+	$(call stage,eco,$(ECO_KEY),$(ECO_RESULTS)/6_final.gds,$(ECO))
 
 quadrant-report: quadrant-place
 	for mode in func shift; do \

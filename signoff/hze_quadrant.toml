@@ -1,10 +1,14 @@
 include = "signoff/hze_quadrant.limits.toml"
 design = "designs/hze_quadrant.json"
 
+# The routed database before its timing ECO is the variant "base".
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hze_quadrant/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/hze_quadrant/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hze_quadrant/$variant/6_final.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,70 @@
+# Timing ECO on the routed quadrant, against the sign-off parasitics
+# The repair sees the extracted slow and fast parasitics, repairs slew,
+# capacitance, setup and hold, and reroutes only the nets it touched.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set platform $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+set spef $::env(ECO_SPEF_DIR)
+
+# the sign-off corners, with their parasitics
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $spef/slow_1p08V_125C.spef
+read_spef -corner fast $spef/fast_1p32V_m40C.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# placement and wiring before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires, so the router
+# takes it up again. Other nets keep theirs.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 950 "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
