@@ -16,7 +16,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-parasitics quadrant-eco \
   quadrant-signoff quadrant-views \
   quadrant-report quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power clean
+  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-report top-signoff scan-flush-top signoff clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
@@ -115,6 +115,31 @@ script-tests:
 # no output unknown after reset, in Icarus
 four-state:
 	python3 scripts/four_state.py
+
+# top flow on the quadrant's views, to GDS
+TOP_FINAL_NETLIST := $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/base/6_final.v
+top-final top-report:
+	$(MAKE) -C flow -f top.mk $@ QUADRANT_VIEWS=$(PROJECT_DIR)/$(QUADRANT_VIEWS) TOP_CORES=$(THREADS)
+
+top-signoff:
+	-signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
+
+scan-flush-top:
+	python3 scripts/scan_flush.py hze_top $(TOP_FINAL_NETLIST) $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_top
+
+# Every level from the checkout to GDS, the sign-off command on each, and the
+# project's own reports. A step that fails does not stop the ones after it.
+signoff:
+	-$(MAKE) quadrant-signoff
+	$(MAKE) quadrant-views
+	$(MAKE) top-final
+	-$(MAKE) top-signoff
+	-$(MAKE) four-state
+	-$(MAKE) scan-flush-quadrant
+	-$(MAKE) scan-flush-top
+	-$(MAKE) flat-timing
+	-$(MAKE) crossing-skew
+	-$(MAKE) idle-power
 
 # flat timing across both levels and the crossing-skew report, from the
 # final netlists and parasitics that each level's sign-off run writes

@@ -106,8 +106,10 @@ set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks clk_ring]
 # rst_n and rst_ring_n assert at any time and are released through
 # synchronizers. Each is bounded from the pin to its registers by one clk_tdc
 # period, half of it outside as for any other port, and has no hold check.
+# The bound ignores clock latency, so the input delay takes none either: with
+# a reference pin it would carry the whole insertion into the bound.
 set resets [get_ports {rst_n rst_ring_n}]
-set_input_delay {*}$tdc -max 3.75 $resets
-set_input_delay {*}$tdc -min 0.0 $resets
+set_input_delay -clock clk_tdc -max 3.75 $resets
+set_input_delay -clock clk_tdc -min 0.0 $resets
 set_max_delay 7.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

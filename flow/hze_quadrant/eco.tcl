@@ -27,8 +27,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -verbose
+# A net that the repair creates has no parasitics in this session, so setup
+# is mended by sizing and pin swaps alone, which keep every net. The first
+# ECO let repair_design and rebuffering add nets, and strung weak fanout
+# buffers on lane select nets that then missed setup by 2.2 ns. Hold buffers
+# sit beside their loads, where the missing wire matters little.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,115 @@
+# Top flow on ORFS, from the quadrant's views to GDS
+
+TOP_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_BUILD_DIR ?= $(TOP_PROJECT_DIR)/build/flow_top
+TOP_CORES ?= 3
+TOP_CPUS ?=
+TOP_DIR := $(TOP_PROJECT_DIR)/flow/hze_top
+TOP_CONFIG := $(TOP_DIR)/config.mk
+TOP_RESULTS := $(TOP_BUILD_DIR)/results/ihp-sg13g2/hze_top/base
+TOP_OUT := $(TOP_BUILD_DIR)/hze_top
+include $(TOP_DIR)/rtl.mk
+
+# Views of the quadrant. By default they are written from the placed
+# quadrant; QUADRANT_VIEWS names a folder with routed ones instead
+# (hze_quadrant.lef, hze_quadrant_slow.lib, hze_quadrant_fast.lib).
+QUADRANT_SOURCE ?= $(TOP_PROJECT_DIR)/build/flow/hze_quadrant/placed.odb
+TOP_VIEWS_OWN := $(TOP_BUILD_DIR)/quadrant
+QUADRANT_VIEWS ?= $(TOP_VIEWS_OWN)
+VIEW_FILES := $(addprefix $(QUADRANT_VIEWS)/, hze_quadrant.lef hze_quadrant_slow.lib hze_quadrant_fast.lib)
+
+TOP_PIN := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
+# the routed quadrant, after its timing ECO
+QUADRANT_GDS ?= $(TOP_PROJECT_DIR)/build/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.gds
+TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_BUILD_DIR) NUM_CORES=$(TOP_CORES) QUADRANT_VIEWS=$(QUADRANT_VIEWS) QUADRANT_GDS=$(QUADRANT_GDS)
+
+# Keys hash the inputs' contents and settings with the key of the stage
+# before, as for the quadrant.
+top_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
+TOP_LIBRARY := $(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl)
+VIEWS_KEY := $(call top_key,$(TOP_DIR)/quadrant_views.tcl \
+  $(TOP_PROJECT_DIR)/constraints/hze_quadrant.func.sdc $(wildcard $(QUADRANT_SOURCE)) \
+  $(wildcard $(VIEW_FILES)),$(QUADRANT_VIEWS))
+TOP_SYNTH_KEY := $(call top_key,$(TOP_RTL) $(TOP_DIR)/rtl.mk $(TOP_CONFIG) $(TOP_DIR)/flow.sdc \
+  $(TOP_PROJECT_DIR)/constraints/hze_top.func.sdc,$(VIEWS_KEY) $(FLOW_HOME))
+TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_LIBRARY) $(addprefix $(TOP_DIR)/, \
+  floorplan.tcl cells.tcl clock_cells.tcl tracks.tcl setup.tcl pdn.tcl pdn_check.tcl),$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, \
+  pins.tcl scan_stitch.tcl release_fences.tcl place_check.tcl),$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, cells.tcl clock.tcl post_cts.tcl),$(TOP_PLACE_KEY))
+TOP_ROUTE_KEY := $(call top_key,$(wildcard $(addprefix $(TOP_DIR)/, antenna.tcl)),$(TOP_CTS_KEY))
+TOP_FINAL_KEY := $(call top_key,$(wildcard $(QUADRANT_GDS)),$(TOP_ROUTE_KEY))
+
+# ORFS steps of each stage
+VIEWS = for corner in slow fast; do \
+  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS_OWN) QUADRANT_ODB=$(QUADRANT_SOURCE) PROJECT_DIR=$(TOP_PROJECT_DIR) \
+  $(TOP_PIN) openroad -no_splash -threads $(TOP_CORES) -exit $(TOP_DIR)/quadrant_views.tcl \
+    > $(TOP_VIEWS_OWN)/views_$$corner.log 2>&1 || exit 1; done
+TOP_SYNTH = $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+TOP_FLOORPLAN = $(TOP_ORFS) do-floorplan
+TOP_PLACE = $(TOP_ORFS) do-place
+TOP_CTS = $(TOP_ORFS) do-cts
+TOP_ROUTE = $(TOP_ORFS) do-route
+TOP_FINAL = $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds
+
+# $(call top_stage,NAME,KEY,OUTPUT,COMMAND) runs COMMAND unless OUTPUT exists
+# and was made with KEY
+define top_stage
+	@mkdir -p $(TOP_OUT)
+	@if [ -f $(3) ] && [ "$$(cat $(TOP_OUT)/$(1).key 2>/dev/null)" = "$(2)" ]; then \
+	  echo "hze_top $(1): up to date"; \
+	else \
+	  rm -f $(TOP_OUT)/$(1).key; \
+	  start=$$(date +%s); \
+	  $(4) && \
+	  echo "$(2)" > $(TOP_OUT)/$(1).key && \
+	  echo "hze_top $(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_OUT)/runtimes.txt; \
+	fi
+endef
+
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-report top-clean
+
+top-views:
+ifeq ($(QUADRANT_VIEWS),$(TOP_VIEWS_OWN))
+	@mkdir -p $(TOP_VIEWS_OWN)
+	$(call top_stage,views,$(VIEWS_KEY),$(TOP_VIEWS_OWN)/hze_quadrant_fast.lib,$(VIEWS))
+else
+	@ls $(VIEW_FILES) > /dev/null
+endif
+
+top-synth: top-views
+	$(call top_stage,synth,$(TOP_SYNTH_KEY),$(TOP_RESULTS)/1_synth.odb,$(TOP_SYNTH))
+
+top-floorplan: top-synth
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_KEY),$(TOP_RESULTS)/2_floorplan.odb,$(TOP_FLOORPLAN))
+
+top-place: top-floorplan
+	$(call top_stage,place,$(TOP_PLACE_KEY),$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE))
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_KEY),$(TOP_RESULTS)/4_cts.odb,$(TOP_CTS))
+
+top-route: top-cts
+	$(call top_stage,route,$(TOP_ROUTE_KEY),$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE))
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_KEY),$(TOP_RESULTS)/6_final.gds,$(TOP_FINAL))
+
+# timing of each mode at both corners, one corner a session, size, picture
+top-report: top-final
+	for mode in func shift; do for corner in slow fast; do \
+	  REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef REPORT_DIR=$(TOP_OUT) \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner PROJECT_DIR=$(TOP_PROJECT_DIR) QUADRANT_VIEWS=$(QUADRANT_VIEWS) \
+	  $(TOP_PIN) openroad -no_splash -threads $(TOP_CORES) -exit \
+	    $(TOP_DIR)/report.tcl > $(TOP_OUT)/report_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  cat $(TOP_OUT)/timing_$${mode}_$$corner.txt; \
+	done; done
+	cat $(TOP_OUT)/size.txt
+	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/final_full.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_PIN) openroad -no_splash -no_settings -gui $(TOP_DIR)/image.tcl > $(TOP_OUT)/image.log 2>&1
+	python3 $(TOP_PROJECT_DIR)/scripts/png_palette.py $(TOP_OUT)/final_full.png $(TOP_BUILD_DIR)/hze_top_final.png
+
+top-clean:
+	rm -rf $(TOP_BUILD_DIR)/results/ihp-sg13g2/hze_top $(TOP_BUILD_DIR)/logs/ihp-sg13g2/hze_top \
+	  $(TOP_BUILD_DIR)/reports/ihp-sg13g2/hze_top $(TOP_BUILD_DIR)/objects/ihp-sg13g2/hze_top $(TOP_OUT)
