@@ -146,8 +146,8 @@ signoff:
 TOP_SIGNOFF := $(BUILD_DIR)/signoff/hze_top
 FLAT := python3 scripts/flat_sta.py --design hze_top --threads $(THREADS) \
   --netlist $(TOP_SIGNOFF)/layout/final.v --netlist $(QUADRANT_SIGNOFF)/layout/final.v \
-  --spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
-  --spef 'u_quad*=$(QUADRANT_SIGNOFF)/parasitics/{corner}.spef' \
+  --spef '$(TOP_SIGNOFF)/parasitics/{kit_corner}.spef' \
+  --spef 'u_quad*=$(QUADRANT_SIGNOFF)/parasitics/{kit_corner}.spef' \
   --sdc 'constraints/hze_top.{mode}.sdc'
 flat-timing:
 	$(FLAT) --modes func shift --check timing --out $(BUILD_DIR)/flat/timing

@@ -25,7 +25,7 @@ def parse():
     parser.add_argument("--design", required=True, help="top cell")
     parser.add_argument("--netlist", action="append", required=True, help="Verilog of one level")
     parser.add_argument("--spef", action="append", required=True,
-                        help="[INSTANCES=]FILE, where {corner} in FILE names the corner")
+                        help="[INSTANCES=]FILE, where {corner} (slow, fast) or {kit_corner} (slow_1p08V_125C) in FILE names the corner")
     parser.add_argument("--sdc", required=True, help="SDC, where {mode} names the mode")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
@@ -35,12 +35,15 @@ def parse():
     return parser.parse_args()
 
 
+# the kit's names of the corners, as sign-off names its parasitics
+KIT_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
 def run_session(args, mode, corner, checks, out):
     netlists = [pathlib.Path(name).resolve() for name in args.netlist]
     spefs = []
     for entry in args.spef:
         instances, _, name = entry.rpartition("=")
-        spefs.append((instances, pathlib.Path(name.format(corner=corner)).resolve()))
+        spefs.append((instances, pathlib.Path(name.format(corner=corner, kit_corner=KIT_CORNERS[corner])).resolve()))
     sdc = pathlib.Path(args.sdc.format(mode=mode)).resolve()
     files = CORNERS[corner] + netlists + [spef for _, spef in spefs] + [sdc]
     missing = [str(f) for f in files if not f.is_file()]

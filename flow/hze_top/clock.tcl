@@ -15,7 +15,8 @@ proc clock_buffer {name x y input_net} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
   place_cell $inst $x $y
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  # A net named as its driver reads as that cell's pin in a SPEF node name.
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
