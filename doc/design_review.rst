@@ -167,7 +167,7 @@ reset rules.
        2,035.68 um wide, and four of them with 30 um channels need
        8,241.60 um with the die margins, against the plan's 7.35 mm.
      - serious
-     - The top die grows to 8,241.60 x 1,171.80 um. The quadrant stays
+     - The top die grows to 8,241.60 x 1,217.16 um. The quadrant stays
        within the 1.5 times its limit of 36,000 cells that sign-off allows,
        so the RTL is frozen as it is. Merging the register read port into the
        scan port and narrowing the lane ports would save an estimated 6,000 to

@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every run of the quadrant flow that decided something. All are at 7.5 ns,
-slow corner (1.08 V, 125 C), with scan flops, the RTL's clock gates, 5%
-derates and the setup uncertainty of 0.225 ns, on 6 pinned threads. Timing is
-after placement repair with ideal clocks. No run has reached the clock tree,
-so hold, overflow and DRC are not measured yet (one global-route probe on
-q-place-1 showed no overflow).
+Every flow run that decided something. All are at 7.5 ns, slow corner
+(1.08 V, 125 C), with scan flops, the RTL's clock gates, 5% derates and the
+setup uncertainty of 0.225 ns. Quadrant runs used 6 pinned threads. Up to
+q-place-5, timing is after placement repair with ideal clocks; q-cts-1 has a
+clock tree and placement parasitics; from q-route-1 on, quadrant timing is
+sign-off's, on extracted parasitics, and hold is the worse of the slow and
+fast corners. Top runs top-a and top-b rest on views of the placed quadrant
+and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,76 @@ q-place-1 showed no overflow).
      - not run
      - 43,753
      - 707,877
+   * - q-cts-1
+     - ``e0c9adc``
+     - clock tree and repair
+     - -0.18
+     - 
+     - +0.05
+     - 
+     - 
+     - 43,753
+     - 
+   * - q-route-1
+     - ``e0c9adc``
+     - routed, GDS, whole sign-off run
+     - -1.069
+     - -27.46
+     - -0.087
+     - 0
+     - 0
+     - 43,753
+     - 899,353
+   * - q-eco-1
+     - ``20cf8a1``
+     - timing ECO with new nets
+     - -2.201
+     - -51.72
+     - met
+     - 
+     - 0 (router)
+     - 43,753
+     - 
+   * - q-eco-2
+     - ``2a6c1a6``
+     - timing ECO by sizing, whole sign-off run
+     - -0.114
+     - -0.177
+     - met
+     - 
+     - 0
+     - 43,753
+     - 901,096
+   * - top-a
+     - scripts before ``2a6c1a6``
+     - top routed on placed-quadrant views
+     - -0.531
+     - -3.87
+     - -2.302 (shift)
+     - 0
+     - 0 (router)
+     - 4,804 top
+     - 
+   * - top-b
+     - scripts before ``2a6c1a6``
+     - top routed, units moved to the centre
+     - -1.151
+     - -28.9
+     - -1.265 (shift)
+     - 0
+     - 0 (router)
+     - 4,804 top
+     - 
+   * - top-c
+     - ``2a6c1a6``, nets renamed by ``a2dc9b4``
+     - top routed on the routed quadrant's views, GDS, sign-off run without decks
+     - -3.020
+     - -20.16
+     - -3.348 (shift)
+     - 0
+     - not run
+     - 3,576 top
+     - 189,884
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -94,4 +166,10 @@ Records
    q-place-3
    q-place-4
    q-place-5
+   q-cts-1
+   q-route-1
+   q-eco
+   top-1
+   top-2
+   reports-1
    bench-mutants

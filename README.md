@@ -11,44 +11,59 @@ once and placed four times under the top `hze_top`, which holds the clocking,
 the frame sequencer, the window-programming port, the result path and the
 register-ring node.
 
-![Placed quadrant](runs/hze_quadrant_placed.png)
+![Routed quadrant](runs/hze_quadrant_routed.png)
 
-*The quadrant after global placement and timing repair (run q-place-5): two
-SRAMs along the north edge with pins facing south, two mirrored along the
-south edge, the logic band between them and every pin in the north gap.*
+*The routed quadrant (run q-route-1): two SRAMs along the north edge with
+pins facing south, two mirrored along the south edge, the logic band between
+them under the TopMetal1 supply straps, and every pin in the north gap.*
 
-**Status: not signed off.** The RTL, testbench, models and constraints of both
-levels are in place, and the quadrant is placed at 7.5 ns. All eleven bench
-runs pass on the RTL, and the mutant checks of both levels pass with
-survivors that are listed in `runs/bench-mutants.rst`. Clock trees,
-routing, GDS and the whole sign-off run come next; every check that the flow
-has not reached is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are laid out to GDS and have had a
+whole `signoff` run; neither gives `SIGNOFF PASS`. The quadrant passes every
+check but setup timing (two endpoints at -0.114 ns after its timing ECO), three
+antenna ratios that the ECO's reroute left, clock-pin slew behind weak clock
+gates and a few slew and capacitance limits (run q-eco-2). The top misses
+setup by 3 ns and shift hold by 3.3 ns, because its own registers are clocked
+2 to 3 ns ahead of the quadrants' and the scan chains cross clock branches
+without lockup latches (run top-c); its DRC and LVS were not run in this pass.
+Every miss stands in `signoff/pending` with its figure.
+
+**RTL freeze.** The RTL is frozen at the commit that declares this, with the
+quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
+2,026.08 x 1,013.04 um (from 4.80, 3.78 to 2,030.88, 1,016.82 um), and the
+top's die at 8,241.60 x 1,217.16 um (core from 4.80, 3.78 to 8,236.80,
+1,213.38 um). From here an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
-Figures are from the runs named, on the commit given in `runs/runs.rst`.
+Figures are from the runs named, on the commits given in `runs/runs.rst`.
+Quadrant figures are from its whole sign-off run after the timing ECO
+(q-eco-2) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup at the slow corner, placed, with scan, OCV and uncertainty | WNS no worse than -0.375 ns at placement | WNS +0.132 ns, TNS 0 (ideal clocks) | q-place-5 |
-| Setup and hold in `func` and `shift`, both corners, routed | 0 ns | not run (no clock tree yet) | |
-| Quadrant size | 18,000 cells planned, 36,000 in the limits | 43,775 logic cells at `LANE_FIFO_DEPTH` 8 | q-synth |
-| Quadrant starting utilization | 53% | 53.2% | q-place-5 |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | -0.114 ns, 2 endpoints (-1.069 ns before the ECO) | q-eco-2, q-route-1 |
+| Quadrant hold, slow and fast | 0 ns | met (-0.087 ns before the ECO) | q-eco-2 |
+| Quadrant shift setup, slow | 0 ns | +15.7 ns | q-route-1 |
+| Top setup and hold, both modes and corners | 0 ns | func setup -3.020 ns at slow, func hold -0.144 ns at fast, shift hold -3.348 ns | top-c |
+| Quadrant size | 36,000 cells, 1.5 times allowed | 43,753 logic cells | q-route-1 |
+| Quadrant starting utilization | 53% | 53.2% (62.6% routed, with the banks) | q-place-5, q-route-1 |
 | Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | bench-mutants (`test=workload`) |
-| Latency, pin to bin written | 10 `clk_tdc` edges | 8 by construction; the bench checks only that a timestamp at the last edge of a pass is binned | bench-mutants (`test=frames`) |
-| Skew within each domain | 0.6 ns | not run | |
-| Insertion delay | 5.1 ns | not run | |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | not run | |
-| Idle standard-cell power | 15% of full load | not run | |
-| Flops behind clock gates | 90% | not run | |
-| Static IR drop | 2% quadrant, 1% top | not run | |
-| DRC and LVS | clean | not run | |
+| Coverage | 90% of lines and branches | top 99.42% / 99.01%, quadrant 99.78% / 99.72% | bench-mutants |
+| Skew within each domain | 0.6 ns | quadrant alone 0.41 ns; flat `clk_tdc` 3.28 ns at slow | q-eco-2, flat-1 |
+| Insertion delay | 5.1 ns | 7.00 ns at slow (`clk_tdc` into the quadrants) | flat-1 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | 2.103 ns at slow, 0.946 ns at fast (`clk_rd` to `clk_tdc`) | flat-1 |
+| Idle standard-cell power | 15% of full load | 1.62% (placed quadrant, top without wires; estimate) | idle-power-1 (`runs/reports-1.rst`) |
+| Flops behind clock gates | 90% | 99.5% | idle-power-1 (`runs/reports-1.rst`) |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.044% | q-eco-2, top-c |
+| DRC and LVS | clean | quadrant clean; top not run | q-eco-2 |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops shift cleanly | scan-flush-1 (`runs/reports-1.rst`) |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only a `SIGNOFF PASS` from it counts as signed off. It also uses OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model`
 needs the Debian package `rumur`.
 
@@ -58,24 +73,35 @@ The test command, which CI runs on every landing, is
 
     make check
 
-It runs the reference model's own tests, the testbench on the RTL of both
-levels with mutants on the top, the quadrant flow through global placement,
-`signoff run --early` on the placed quadrant and on the top's synthesized
-netlist, and the floorplan and scan checker with its test on a bad input.
+It runs the reference model's own tests, the tests of the project's scripts
+on their good and bad inputs, the four-state reset simulation, the testbench
+with coverage and mutants on both levels, the quadrant flow through global
+placement, `signoff run --early` on the placed quadrant and on the top's
+synthesized netlist, and the floorplan and scan checker.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | every level from the checkout to GDS, `signoff run` on each, and the project's reports; hours |
 | `make function` | testbench through `signoff`, both levels |
-| `make quadrant-place` | quadrant synthesis, floorplan, power grid, scan and placement |
-| `make quadrant-report` | placed timing per mode, size and the layout picture |
-| `make top-synth` | top synthesis with the quadrants as black boxes |
+| `make quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-final` | the quadrant flow, stage by stage |
+| `make quadrant-eco` | timing ECO on the routed quadrant, against sign-off's parasitics |
+| `make quadrant-signoff`, `quadrant-views` | the quadrant's whole sign-off run, then its LEF and Liberty, one corner a session |
+| `make top-final`, `top-signoff` | the top flow on the quadrant's views to GDS, and its sign-off run |
+| `make scan-flush-quadrant`, `scan-flush-top` | scan shift through every chain of the routed netlists |
+| `make four-state` | no output of `hze_top` unknown after reset, in Icarus |
+| `make flat-timing`, `crossing-skew` | flat timing of both levels, and insertion, skew and crossing skew |
+| `make idle-power` | standard-cell power idle against full load, and the share of gated flops |
 | `make early` | `signoff run --early` on both levels |
 | `make model` | Murphi models of the bank pipeline and the lane arbitration |
 
-`build/` holds every result and can be a link to a cache folder. Each flow
-stage reruns only when the contents of its inputs change.
+Hand-off views are built under `build/`: GDS, DEF and netlist of each level
+in `build/flow*/results`, the quadrant's LEF and Liberty in
+`build/views/hze_quadrant`, and the final netlist, SPEF of each corner and SDC
+as `signoff` writes them in `build/signoff/NAME`. `build/` holds every result
+and can be a link to a cache folder. Each flow stage reruns only when the
+contents of its inputs change.
 
 ## Repository
 
@@ -85,24 +111,38 @@ stage reruns only when the contents of its inputs change.
 | `tb/` | the self-checking testbench of `hze_top` |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC of each level for `func` and `shift` |
-| `flow/` | synthesis, floorplan, grid, scan and placement scripts |
+| `flow/` | synthesis, floorplan, grid, scan, placement, clock, routing and ECO scripts of each level |
 | `signoff/` | the locked limits, the sign-off configurations and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, timing budgets, model checking, design review |
 | `runs/` | the run table, records of deciding runs and the layout picture |
-| `scripts/`, `tests/` | the floorplan checker and its test cases |
+| `scripts/`, `tests/` | the project's own checks (floorplan, scan flush, four-state, flat timing and clocks, idle power) and their test cases |
 
 ## Open items
 
-The main open items, beside the flow stages not yet written:
+The main open items, each in `signoff/pending` with its figure:
 
-- The quadrant is 43,775 logic cells against a plan of 18,000. The descriptor
-  table with its six 64:1 read ports takes most of it. Merging the register
-  read port into the scan engine's port and narrowing the lane ports to the
-  fields of the current pass are the next RTL changes.
-- With the quadrant at 2,035.68 x 1,020.60 um, four in a row with 30 um
-  channels need 8.23 mm, against the plan's 7.35 mm die, and leave no room for
-  the north strip at a 1.07 mm die height. The top floorplan is open until the
-  quadrant shrinks.
-- The project's own reports (crossing skew, insertion, idle power, scan
-  flush, four-state reset simulation, flat timing) are not written yet.
+- Clock balance across the levels. The quadrant's tree puts its registers
+  2.2 ns behind its clock pin, and the top's own registers hang on a tap level
+  with the root gates, so flat `clk_tdc` skew is 3.28 ns and insertion reaches
+  7.00 ns at the slow corner (run flat-1). Delaying the tap by the quadrant's
+  insertion stalled hold repair on scan hops (run top-1). Both trees have to
+  meet at one target near 4 ns, which also settles the top's setup misses and
+  the crossing skew.
+- Scan chains of the top change clock branch without a lockup latch, which
+  gives the shift hold misses of run top-c.
+- The top's gate simulation from an all-ones start fails (the SRAM wrapper's
+  same-word assertion on the synthesized netlist, `win_valid` during reset on
+  the final netlist) and is not diagnosed yet.
+- The top's DRC and LVS, the `[[crossing]]` entries of the top, the scan
+  flush of the top's chains and the idle-power report on the final netlists
+  have not been run.
+- The quadrant is 43,753 logic cells against a plan of 18,000, mostly in the
+  six read ports of its descriptor table, so the top die is 8,241.60 um wide
+  against the plan's 7.35 mm (design review H5).
+- Timing views of the quadrant are written from its sign-off parasitics, so
+  `make signoff` runs the quadrant's sign-off before the top flow. The top of
+  run top-c used views from before the quadrant's ECO.
+- `make signoff` has not yet been run in one piece from a clean checkout; its
+  stages were run one by one in a build folder on the commits that
+  `runs/runs.rst` names.
