@@ -6,9 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, the clock and power plans, and the design's own
 hazards. Every finding below is fixed in the specification. The last column
 names the test or run that covers each one. Every bench run named here passes
-on the RTL (run bench-mutants in ``runs/``). The runs that need a clock tree,
-such as the crossing-skew report, have not been run yet, and the row says
-so.
+on the RTL (run bench-mutants in ``runs/``). The crossing-skew and
+insertion reports have run on the first layouts and still miss their limits,
+as the row says.
 
 Findings of the review
 ----------------------
@@ -65,8 +65,9 @@ Findings of the review
      - serious
      - The divided clocks come from clock gates on the ``clk_tdc`` branch,
        enabled by a phase counter that is an ordinary ``clk_tdc`` register.
-     - crossing-skew report at both corners and insertion report (not yet
-       run)
+     - crossing-skew report at both corners and insertion report (run
+       flat-1: ``clk_rd`` and ``clk_arr`` each within 0.08 ns, but 2.1 ns
+       from the quadrants' ``clk_tdc`` registers, open)
    * - R6
      - A peak at coarse bin 0 with start 0 asked for a fine start of -128,
        held as 16,256, so times at the far end of the range fell into the
