@@ -25,15 +25,15 @@ CHECK_STEPS := model-test script-tests four-state function-quadrant function-top
 check:
 	@mkdir -p $(BUILD_DIR)/check
 	@$(MAKE) --no-print-directory model-test > $(BUILD_DIR)/check/model-test.log 2>&1; echo $$? > $(BUILD_DIR)/check/model-test.rc
-	@( $(MAKE) --no-print-directory script-tests > $(BUILD_DIR)/check/script-tests.log 2>&1; echo $$? > $(BUILD_DIR)/check/script-tests.rc; \
-	   $(MAKE) --no-print-directory four-state > $(BUILD_DIR)/check/four-state.log 2>&1; echo $$? > $(BUILD_DIR)/check/four-state.rc ) & \
-	 ( $(MAKE) --no-print-directory function-quadrant > $(BUILD_DIR)/check/function-quadrant.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-quadrant.rc; \
+	@$(MAKE) --no-print-directory four-state > $(BUILD_DIR)/check/four-state.log 2>&1; echo $$? > $(BUILD_DIR)/check/four-state.rc
+	@( $(MAKE) --no-print-directory function-quadrant > $(BUILD_DIR)/check/function-quadrant.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-quadrant.rc; \
 	   $(MAKE) --no-print-directory function-top > $(BUILD_DIR)/check/function-top.log 2>&1; echo $$? > $(BUILD_DIR)/check/function-top.rc ) & \
 	 $(MAKE) --no-print-directory quadrant-place > $(BUILD_DIR)/check/quadrant-place.log 2>&1; echo $$? > $(BUILD_DIR)/check/quadrant-place.rc; \
 	 wait
 	@$(MAKE) --no-print-directory early-quadrant > $(BUILD_DIR)/check/early-quadrant.log 2>&1; echo $$? > $(BUILD_DIR)/check/early-quadrant.rc
 	@$(MAKE) --no-print-directory early-top > $(BUILD_DIR)/check/early-top.log 2>&1; echo $$? > $(BUILD_DIR)/check/early-top.rc
 	@$(MAKE) --no-print-directory floorplan-check > $(BUILD_DIR)/check/floorplan-check.log 2>&1; echo $$? > $(BUILD_DIR)/check/floorplan-check.rc
+	@$(MAKE) --no-print-directory script-tests > $(BUILD_DIR)/check/script-tests.log 2>&1; echo $$? > $(BUILD_DIR)/check/script-tests.rc
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
 	  echo "==== $$step"; tail -n 25 $(BUILD_DIR)/check/$$step.log; \
@@ -108,8 +108,9 @@ early-top: top-synth
 # floorplan and scan targets of the placed quadrant
 floorplan-check: quadrant-check
 
-# the project's own checks, each on its bad inputs
-script-tests:
+# the project's own checks, each on its bad inputs; the scan flush test
+# reads the placed quadrant
+script-tests: quadrant-place
 	python3 -m unittest discover -s tests -p 'test_*.py' -v
 
 # no output unknown after reset, in Icarus

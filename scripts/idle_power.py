@@ -472,6 +472,7 @@ def gating_count(netlists, top, cells):
 def run(command, log, cpus):
     if cpus:
         command = ["taskset", "-c", cpus] + command
+    BUILD.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=BUILD)
     return result.returncode
