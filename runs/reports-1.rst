@@ -63,6 +63,10 @@ the 5% derate does not count as skew. Functional mode:
      - 0.391
      - 0.152
 
+In shift mode at the slow corner flat setup is +12.600 ns and hold
+-4.437 ns (TNS -158.56 ns), worst from the ring node's shift register into
+``u_quad0``'s first scan flop.
+
 The quadrants' registers sit at up to 7.0 ns at the slow corner, over the
 5.1 ns limit, and the top's ``clk_tdc`` registers 2 to 3 ns earlier. The top's
 tap is not yet delayed to the quadrants' insertion (run top-1), and the

@@ -17,9 +17,10 @@ SPEF reads as a pin::
 ``rename_clock_nets.tcl`` renamed the 23 nets in the routed database, and
 ``clock.tcl`` now names them apart. The second run covered every group but
 the decks (DRC and LVS of a GDS with four quadrants take longer than this
-pass allowed). It passes lock, size, design, bench, coverage, mutants,
+pass allowed). Nothing fails in lock, size, design, bench, coverage, mutants,
 structure, placement, macros, grid, routing, antenna, power, IR drop (0.044%
-of the 1% share), corners, parasitics, exceptions and sdc. What fails:
+of the 1% share), corners, parasitics, exceptions, sdc and goals, apart from
+pending rows that the run found stale, which are now removed. What fails:
 
 .. list-table::
    :header-rows: 1
