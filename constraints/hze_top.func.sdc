@@ -45,6 +45,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# tied quadrant outputs
+# Each quadrant ties bits 15:14 of its window words, so its timing view has no
+# arcs on those pins. Holding them at 0 tells the timer what the quadrant's
+# netlist does, and the window slice registers behind them are constant.
+set_case_analysis 0 [get_pins {u_quad*/wprog_data[14] u_quad*/wprog_data[15]}]
+
 # port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -11,11 +11,6 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival clk_tdc] -max 0.0 $test_controls
 set_input_delay {*}[at_mean_arrival clk_tdc] -min 0.0 $test_controls
 
-# The quadrant ties bits 15:14 of its window words, so its timing view has
-# no arcs on those pins and the slice registers behind them would count as
-# unconstrained.
-set_case_analysis 0 [get_pins {u_quad*/wprog_data[14] u_quad*/wprog_data[15]}]
-
 # The forwarded clock's own path gets the budget of any other output, so
 # that repair keeps its register near the pin and its edge sharp.
 set_output_delay -clock clk_tdc -max 3.75 [get_ports win_clk]
