@@ -47,7 +47,9 @@ pending rows that the run found stale, which are now removed. What fails:
      - antenna cells beside the quadrant inputs on long nets, hold buffers
    * - constrained
      - 8 unconstrained endpoints
-     - bits 15:14 of the window slices, which the quadrant ties
+     - bits 15:14 of the window slices, which the quadrant ties; both mode
+       SDCs now hold those quadrant pins at 0 (after this run, checked by
+       the early run only)
    * - equiv, rtl
      - 8 of 648 quadrant inputs differ
      - ``u_quad0/scan_in`` comes from the top's scan segments
