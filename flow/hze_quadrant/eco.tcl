@@ -1,11 +1,9 @@
 # Timing ECO on the routed quadrant, against the sign-off parasitics
-# The repair sees the extracted slow and fast parasitics, repairs slew,
-# capacitance, setup and hold, and reroutes only the nets it touched.
+# The repair sees the extracted slow and fast parasitics, mends setup and
+# hold, and reroutes only the nets it touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-set platform $::env(PLATFORM_DIR)
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 set spef $::env(ECO_SPEF_DIR)
 
 # the sign-off corners, with their parasitics
