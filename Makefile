@@ -14,7 +14,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 
 .PHONY: check model model-test function function-quadrant function-top \
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-parasitics quadrant-eco \
-  quadrant-signoff quadrant-views \
+  quadrant-signoff quadrant-eco-parasitics quadrant-views \
   quadrant-report quadrant-check top-synth early early-quadrant early-top \
   floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-report top-signoff scan-flush-top signoff clean
 
@@ -74,20 +74,28 @@ quadrant-eco: quadrant-parasitics
 
 # whole sign-off of the quadrant, which the top's levels check reads
 QUADRANT_SIGNOFF := $(BUILD_DIR)/signoff/hze_quadrant
+RUN_QUADRANT_SIGNOFF = signoff run signoff/hze_quadrant.toml -j $(THREADS) --out $(QUADRANT_SIGNOFF)
 quadrant-signoff: quadrant-eco
-	-signoff run signoff/hze_quadrant.toml -j $(THREADS) --out $(QUADRANT_SIGNOFF)
+	-$(RUN_QUADRANT_SIGNOFF)
 
-# Timing views from the sign-off parasitics, each corner in a session of its own
+# Timing views from sign-off's parasitics of the ECO'd layout, each corner in
+# a session of its own
 QUADRANT_VIEWS := $(BUILD_DIR)/views/hze_quadrant
 QUADRANT_FINAL := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.odb
-quadrant-views:
-	mkdir -p $(QUADRANT_VIEWS)
+QUADRANT_ECO_PARASITICS := $(BUILD_DIR)/signoff/hze_quadrant.eco_parasitics
+RUN_ECO_PARASITICS = signoff run signoff/hze_quadrant.toml -j 2 --only parasitics --out $(QUADRANT_ECO_PARASITICS)
+RUN_VIEWS = mkdir -p $(QUADRANT_VIEWS) && \
 	for corner in slow fast typ; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(QUADRANT_VIEWS) VIEW_ODB=$(QUADRANT_FINAL) \
-	  VIEW_SPEF=$$(ls $(QUADRANT_SIGNOFF)/parasitics/*$$corner*.spef | head -1) \
+	  VIEW_SPEF=$$(ls $(QUADRANT_ECO_PARASITICS)/parasitics/*$$corner*.spef | head -1) \
 	  VIEW_SDC=$(PROJECT_DIR)/flow/hze_quadrant/flow.sdc FUNC_SDC_FILE=$(PROJECT_DIR)/constraints/hze_quadrant.func.sdc \
 	  openroad -no_splash -exit flow/hze_quadrant/views.tcl > $(QUADRANT_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+quadrant-eco-parasitics:
+	$(RUN_ECO_PARASITICS)
+
+quadrant-views:
+	$(RUN_VIEWS)
 
 # top synthesis with the quadrants as black boxes
 top-synth: $(TOP_SYNTH)
@@ -129,18 +137,40 @@ scan-flush-top:
 	python3 scripts/scan_flush.py hze_top $(TOP_FINAL_NETLIST) $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_top
 
 # Every level from the checkout to GDS, the sign-off command on each, and the
-# project's own reports. A step that fails does not stop the ones after it.
+# project's own reports. The quadrant flow runs alone on FLOW_THREADS; then
+# its whole sign-off run goes side by side with its views and the top flow,
+# and the reports that read the top's sign-off run go last. A step that fails
+# does not stop the ones that do not need it.
+FLOW_THREADS ?= 12
 signoff:
-	-$(MAKE) quadrant-signoff
-	$(MAKE) quadrant-views
+	$(MAKE) quadrant-eco THREADS=$(FLOW_THREADS)
+	-$(MAKE) -k -j 4 signoff-steps
+
+SIGNOFF_STEPS := so-quadrant-signoff so-views so-top-final so-top-signoff so-four-state \
+  so-scan-flush-quadrant so-scan-flush-top so-flat-timing so-crossing-skew so-idle-power
+.PHONY: signoff-steps $(SIGNOFF_STEPS)
+signoff-steps: $(SIGNOFF_STEPS)
+so-quadrant-signoff:
+	-$(RUN_QUADRANT_SIGNOFF)
+so-views:
+	$(RUN_ECO_PARASITICS)
+	$(RUN_VIEWS)
+so-top-final: so-views
 	$(MAKE) top-final
-	-$(MAKE) top-signoff
-	-$(MAKE) four-state
-	-$(MAKE) scan-flush-quadrant
-	-$(MAKE) scan-flush-top
-	-$(MAKE) flat-timing
-	-$(MAKE) crossing-skew
-	-$(MAKE) idle-power
+so-top-signoff: so-top-final so-quadrant-signoff
+	-signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
+so-four-state:
+	-python3 scripts/four_state.py
+so-scan-flush-quadrant:
+	-python3 scripts/scan_flush.py hze_quadrant $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_quadrant
+so-scan-flush-top: so-top-final
+	-python3 scripts/scan_flush.py hze_top $(TOP_FINAL_NETLIST) $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_top
+so-flat-timing: so-top-signoff
+	-$(FLAT) --modes func shift --check timing --out $(BUILD_DIR)/flat/timing
+so-crossing-skew: so-top-signoff
+	-$(FLAT) --modes func --check clocks --out $(BUILD_DIR)/flat/clocks
+so-idle-power: so-top-signoff
+	-$(IDLE_POWER)
 
 # flat timing across both levels and the crossing-skew report, from the
 # final netlists and parasitics that each level's sign-off run writes
@@ -157,11 +187,12 @@ crossing-skew:
 	$(FLAT) --modes func --check clocks --out $(BUILD_DIR)/flat/clocks
 
 # standard-cell power idle against full load, and the share of gated flops
-idle-power:
-	python3 scripts/idle_power.py $(TOP_SIGNOFF)/layout/final.v $(QUADRANT_SIGNOFF)/layout/final.v \
+IDLE_POWER = python3 scripts/idle_power.py $(TOP_SIGNOFF)/layout/final.v $(QUADRANT_SIGNOFF)/layout/final.v \
 	  --spef $(TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 	  $(foreach q,0 1 2 3,--spef u_quad$(q)=$(QUADRANT_SIGNOFF)/parasitics/typ_1p20V_25C.spef) \
 	  --out $(BUILD_DIR)/power
+idle-power:
+	$(IDLE_POWER)
 
 # scan shift through every chain of the routed quadrant
 QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.v

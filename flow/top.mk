@@ -8,6 +8,8 @@ TOP_DIR := $(TOP_PROJECT_DIR)/flow/hze_top
 TOP_CONFIG := $(TOP_DIR)/config.mk
 TOP_RESULTS := $(TOP_BUILD_DIR)/results/ihp-sg13g2/hze_top/base
 TOP_OUT := $(TOP_BUILD_DIR)/hze_top
+# rtl.mk names the sources under PROJECT_DIR
+PROJECT_DIR := $(TOP_PROJECT_DIR)
 include $(TOP_DIR)/rtl.mk
 
 # Views of the quadrant. By default they are written from the placed
