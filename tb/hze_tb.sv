@@ -1618,9 +1618,16 @@ module hze_tb;
     // The clocks run from a random state before both resets are asserted. Asserted from
     // time 0, a reset synchronizer that starts at 0 gives no edge, and flops behind a
     // closed clock gate would then never see their reset in simulation.
+    // Until that first reset the state is arbitrary, so the SRAM wrappers'
+    // rule against a read and a write of one word on one edge holds only
+    // from the reset on. Ports are judged from the first edge of their clock
+    // after the assertion, as after any later reset.
+    $assertoff(0, dut);
     wait (settings_ready);
     #150.0;
     rst_n = 0;
+    tdc_reset_fall_edge = tdc_edge;
+    $asserton(0, dut);
     rst_ring_n = 0;
     div_sync_requests = 1;
     #300.0;
