@@ -13,7 +13,9 @@ QUADRANT_OUT := $(BUILD_DIR)/hze_quadrant
 include $(QUADRANT_DIR)/rtl.mk
 
 PIN := $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
-ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUADRANT_CONFIG) \
+# The stock flow's goals of one stage run in order, so its make never joins
+# the job server of a parallel make above it.
+ORFS = $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUADRANT_CONFIG) \
   WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
 
 # A stage's key hashes the contents of its inputs and its settings, and takes

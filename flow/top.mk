@@ -23,7 +23,9 @@ VIEW_FILES := $(addprefix $(QUADRANT_VIEWS)/, hze_quadrant.lef hze_quadrant_slow
 TOP_PIN := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 # the routed quadrant, after its timing ECO
 QUADRANT_GDS ?= $(TOP_PROJECT_DIR)/build/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.gds
-TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+# The stock flow's goals of one stage run in order, so its make never joins
+# the job server of a parallel make above it.
+TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD_DIR) NUM_CORES=$(TOP_CORES) QUADRANT_VIEWS=$(QUADRANT_VIEWS) QUADRANT_GDS=$(QUADRANT_GDS)
 
 # Keys hash the inputs' contents and settings with the key of the stage

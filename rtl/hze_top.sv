@@ -112,9 +112,9 @@ module hze_top (
   // scan
   logic [4:0][7:0]  quad_scan;
 
-  // Chain k runs through the quadrants west to east. Scan insertion puts the
-  // top's own segment ahead of quadrant 0 and joins quadrant 3 to scan_out,
-  // which stays tied low until then.
+  // Chain k runs through the quadrants west to east. Scan insertion joins
+  // quadrant 3 to scan_out through the top's own flops, and scan_out stays
+  // tied low until then.
   assign quad_scan[0] = scan_in;
   assign scan_out = '0;
 

@@ -1,10 +1,13 @@
 include = "signoff/hze_top.limits.toml"
 design = "designs/hze_top.json"
 
+[vars]
+top_build = "build/flow_top"
+
 [files]
-synth = "build/flow_top/results/ihp-sg13g2/hze_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/ihp-sg13g2/hze_top/base/6_final.odb"
-gds = "build/flow_top/results/ihp-sg13g2/hze_top/base/6_final.gds"
+synth = "$top_build/results/ihp-sg13g2/hze_top/base/1_2_yosys.v"
+odb = "$top_build/results/ihp-sg13g2/hze_top/base/6_final.odb"
+gds = "$top_build/results/ihp-sg13g2/hze_top/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -26,8 +29,64 @@ lef = "build/views/hze_quadrant/hze_quadrant.lef"
 gds = "build/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.gds"
 lib = { slow = "build/views/hze_quadrant/hze_quadrant_slow.lib", typical = "build/views/hze_quadrant/hze_quadrant_typ.lib", fast = "build/views/hze_quadrant/hze_quadrant_fast.lib" }
 
+# The extra rules run single-threaded over the whole 10 mm2 die and had not
+# ended after two hours on top-c; a release of this size leaves them out too.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement; functional mode holds the test controls at 0, and the chains are traced by the scan flush simulation of the routed netlist (scripts/scan_flush.py)"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_hub.u_tdc_reset.first_stage", "u_hub.u_tdc_reset.second_stage", "u_hub.u_rd_reset.first_stage", "u_hub.u_rd_reset.second_stage", "u_hub.u_arr_reset.first_stage", "u_hub.u_arr_reset.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts the clk_tdc, clk_rd and clk_arr domains at once and is released in each by its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_node.u_reset.first_stage", "u_ring_node.u_reset.second_stage"]
+modes = ["func"]
+reason = "rst_ring_n is released in the ring domain by the node's own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_hub.u_reset_seen.first_stage"]
+modes = ["func"]
+reason = "The phase counter load reads rst_n as a level through a two-stage synchronizer of its own, so the asynchronous assertion never reaches the counter's inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.u_tdc_reset.second_stage"]
+to = ["u_ring_node.u_running_sync.first_stage"]
+reason = "The ring node reads the released clk_tdc reset through a two-stage synchronizer on clk_ring and answers with the in-reset status while it is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_req", "u_register_file.access_ack"]
+reason = "Request and acknowledge of the four-phase ring handshake each pass a two-stage synchronizer on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shift", "u_ring_node.access_write"]
+to = ["u_register_file.cap_addr", "u_register_file.issue_wdata", "u_register_file.issue_write"]
+reason = "Address, data and direction are held from before access_req rises until the acknowledge is seen, and the register file captures them through a clock gate opened by its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.access_rdata", "u_register_file.access_status"]
+to = ["u_ring_node.shift", "u_ring_node.response_status"]
+reason = "Read data and status are loaded with access_ack and held until the request falls, and the ring node takes them only after its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_quad*.cfg_status[0]"]
+to = ["u_config_stage.return_status[0]"]
+reason = "A quadrant answers only done (00) or refused (10), so it ties cfg_status[0] low and its timing view gives that pin no clock"
