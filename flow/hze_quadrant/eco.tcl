@@ -60,15 +60,18 @@ utl::info FLW 950 "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Rerouted long nets can break the antenna rule again. Diodes go in and the
+# router takes those nets up again, for up to three rounds.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
