@@ -153,6 +153,46 @@ and are estimates.
      - not run
      - 3,576 top
      - 189,884
+   * - signoff-1 (quadrant)
+     - ``e3ad4d5``
+     - make signoff from a clean clone, whole sign-off run
+     - -0.114
+     - -0.177
+     - met
+     - 0
+     - 0
+     - 43,753
+     - 901,096
+   * - top-d
+     - working tree after ``e625786``
+     - trial of the new scan order, sign-off without decks
+     - -0.978
+     - 
+     - -1.536 (shift)
+     - 0
+     - 0 (router)
+     - 3,576 top
+     - 
+   * - top-e
+     - ``de998bc``
+     - top of signoff-1, whole sign-off run
+     - -1.404
+     - 
+     - -1.849 (shift, output)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - q-eco-3
+     - ``b926e19``
+     - ECO with antenna repair, partial sign-off
+     - -0.115
+     - 
+     - met
+     - 
+     - 0 (router)
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -171,5 +211,7 @@ Records
    q-eco
    top-1
    top-2
+   top-3
+   signoff-1
    reports-1
    bench-mutants

@@ -61,3 +61,49 @@ the hold buffers that the flow put on ``u_config_stage/cfg_wdata`` for the
 quadrants' inputs: the flop drives 815 fF through a 2.5 ns slew. Both come
 from the clock imbalance between the levels, as do the port skew and most
 electrical misses (see flat-1).
+
+top-e: the top in make signoff
+------------------------------
+
+The top's steps of ``make signoff`` (signoff-1) on ``de998bc``, with the
+quadrant of that run, 12 threads: placement 126 s, tree 88 s, routing
+4,317 s (sharing the machine with a quadrant ECO trial), final 148 s, no
+router violation. The TopMetal2 straps are 4.8 um wide here, since top-c's
+DRC found six TM2.bR markers beside the 8 um straps. Its sign-off run, decks
+included, has equiv, rtl, gatesim (24 of 24), crossings (no unlisted
+crossing), bench, coverage, mutants, structure, placement, macros, grid,
+routing, antenna, power, IR drop, LVS, corners, parasitics, sdc, constrained
+and exceptions passing. Open, each under its pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - func setup, slow
+     - -1.404 ns on 15 endpoints (scan inputs behind hold buffers on
+       ``u_config_stage/cfg_wdata``), -0.225 ns on ``scan_out[6]``
+   * - func hold, fast
+     - -0.019 ns, 2 endpoints into ``u_quad1``
+   * - shift hold, slow
+     - -0.761 ns on 220 functional paths from the ring node into the hub's
+       branch; -1.849 ns on ``ring_out``
+   * - port-register skew, slow
+     - 0.728 ns in func, 2.56 ns for ``scan_clk``
+   * - electrical, slow
+     - 104 slew, 34 capacitance, 2 fanout misses
+
+The scan flush of the routed top passes through all eight chains::
+
+    scan_flush: PASS hze_top, chains of 3279 3110 3110 3111 3106 3110 3110 3111 flops (25047 scan flops), 25081 shifts, 1279 s
+
+q-eco-3: the ECO with antenna repair
+------------------------------------
+
+``flow/hze_quadrant/eco.tcl`` of ``b926e19`` on the routed quadrant of
+signoff-1, in a variant of its own on 3 threads. One round of
+``repair_antennas`` and routing left no antenna violation, where q-eco-2 and
+signoff-1 kept three. ``signoff run --only antenna,slack,parasitics`` on it:
+antenna passes (only the stale pending row fails), setup -0.1147 ns on the
+same 2 endpoints. Its DRC was started and stopped unfinished for time, and
+the quadrant's views, GDS and whole run are still those of signoff-1.

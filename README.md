@@ -18,14 +18,17 @@ pins facing south, two mirrored along the south edge, the logic band between
 them under the TopMetal1 supply straps, and every pin in the north gap.*
 
 **Status: not signed off.** Both levels are laid out to GDS and have had a
-whole `signoff` run; neither gives `SIGNOFF PASS`. The quadrant passes every
-check but setup timing (two endpoints at -0.114 ns after its timing ECO), three
-antenna ratios that the ECO's reroute left, clock-pin slew behind weak clock
-gates and a few slew and capacitance limits (run q-eco-2). The top misses
-setup by 3 ns and shift hold by 3.3 ns, because its own registers are clocked
-2 to 3 ns ahead of the quadrants' and the scan chains cross clock branches
-without lockup latches (run top-c); its DRC and LVS were not run in this pass.
-Every miss stands in `signoff/pending` with its figure.
+whole `signoff` run in both modes; neither gives `SIGNOFF PASS`. `make signoff`
+ran from a clean checkout (run signoff-1): the quadrant passes every check but
+setup timing (two endpoints at -0.114 ns after its timing ECO), three antenna
+ratios that the ECO's reroute left, clock-pin slew behind weak clock gates and
+a few slew and capacitance limits. The ECO now repairs antennas (run q-eco-3),
+not yet taken into the quadrant's views and sign-off run. The top passes
+equivalence, gate simulation, crossings, LVS and the layout checks, and misses
+setup by 1.4 ns, shift hold by 0.8 ns and port skew, because its own registers
+are clocked 2 to 3 ns ahead of the quadrants' and the ring node's branch ahead
+of the rest (run top-e). Every miss stands in `signoff/pending` with its
+figure.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -42,10 +45,10 @@ Quadrant figures are from its whole sign-off run after the timing ECO
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | -0.114 ns, 2 endpoints (-1.069 ns before the ECO) | q-eco-2, q-route-1 |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | -0.114 ns, 2 endpoints (-1.069 ns before the ECO) | signoff-1, q-eco-2, q-route-1 |
 | Quadrant hold, slow and fast | 0 ns | met (-0.087 ns before the ECO) | q-eco-2 |
 | Quadrant shift setup, slow | 0 ns | +15.7 ns | q-route-1 |
-| Top setup and hold, both modes and corners | 0 ns | func setup -3.020 ns at slow, func hold -0.144 ns at fast, shift hold -3.348 ns | top-c |
+| Top setup and hold, both modes and corners | 0 ns | func setup -1.404 ns at slow, func hold -0.019 ns at fast, shift hold -0.761 ns (-1.849 ns on `ring_out`) | top-e (`runs/top-3.rst`) |
 | Quadrant size | 36,000 cells, 1.5 times allowed | 43,753 logic cells | q-route-1 |
 | Quadrant starting utilization | 53% | 53.2% (62.6% routed, with the banks) | q-place-5, q-route-1 |
 | Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | bench-mutants (`test=workload`) |
@@ -55,9 +58,9 @@ Quadrant figures are from its whole sign-off run after the timing ECO
 | Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | 2.103 ns at slow, 0.946 ns at fast (`clk_rd` to `clk_tdc`) | flat-1 |
 | Idle standard-cell power | 15% of full load | 1.62% (placed quadrant, top without wires; estimate) | idle-power-1 (`runs/reports-1.rst`) |
 | Flops behind clock gates | 90% | 99.5% | idle-power-1 (`runs/reports-1.rst`) |
-| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.044% | q-eco-2, top-c |
-| DRC and LVS | clean | quadrant clean; top not run | q-eco-2 |
-| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops shift cleanly | scan-flush-1 (`runs/reports-1.rst`) |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.043% | signoff-1, top-d |
+| DRC and LVS | clean | quadrant clean; top LVS clean, top DRC see `runs/top-3.rst` | signoff-1, top-e |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops, top 8 chains of 3,106 to 3,279 flops (25,047) shift cleanly | signoff-1, top-e |
 
 ## Tools
 
@@ -87,7 +90,7 @@ Other targets:
 | `make function` | testbench through `signoff`, both levels |
 | `make quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-final` | the quadrant flow, stage by stage |
 | `make quadrant-eco` | timing ECO on the routed quadrant, against sign-off's parasitics |
-| `make quadrant-signoff`, `quadrant-views` | the quadrant's whole sign-off run, then its LEF and Liberty, one corner a session |
+| `make quadrant-signoff`, `quadrant-eco-parasitics`, `quadrant-views` | the quadrant's whole sign-off run; parasitics of the ECO'd layout, then its LEF and Liberty, one corner a session |
 | `make top-final`, `top-signoff` | the top flow on the quadrant's views to GDS, and its sign-off run |
 | `make scan-flush-quadrant`, `scan-flush-top` | scan shift through every chain of the routed netlists |
 | `make four-state` | no output of `hze_top` unknown after reset, in Icarus |
@@ -129,20 +132,24 @@ The main open items, each in `signoff/pending` with its figure:
   insertion stalled hold repair on scan hops (run top-1). Both trees have to
   meet at one target near 4 ns, which also settles the top's setup misses and
   the crossing skew.
-- Scan chains of the top change clock branch without a lockup latch, which
-  gives the shift hold misses of run top-c.
-- The top's gate simulation from an all-ones start fails (the SRAM wrapper's
-  same-word assertion on the synthesized netlist, `win_valid` during reset on
-  the final netlist) and is not diagnosed yet.
-- The top's DRC and LVS, the `[[crossing]]` entries of the top, the scan
-  flush of the top's chains and the idle-power report on the final netlists
-  have not been run.
+- The top's scan chains run through the quadrants first and then through the
+  top's flops from late to early clock branches (run top-d, top-e). What is
+  left of shift hold is functional paths from the ring node into the hub's
+  branch, which `shift` times on `scan_clk` with the ring node's branch about
+  2.5 ns early, and the ring outputs.
+- The idle-power report on the final netlists and the flat timing of top-e's
+  layout are in `runs/signoff-1.rst` where they finished in this pass.
 - The quadrant is 43,753 logic cells against a plan of 18,000, mostly in the
   six read ports of its descriptor table, so the top die is 8,241.60 um wide
   against the plan's 7.35 mm (design review H5).
 - Timing views of the quadrant are written from its sign-off parasitics, so
-  `make signoff` runs the quadrant's sign-off before the top flow. The top of
-  run top-c used views from before the quadrant's ECO.
-- `make signoff` has not yet been run in one piece from a clean checkout; its
-  stages were run one by one in a build folder on the commits that
-  `runs/runs.rst` names.
+  `make signoff` runs the quadrant's sign-off beside its views and the top
+  flow.
+- `make signoff` ran from a clean clone of `e3ad4d5`; the top's synthesis
+  failed there on a job-server race, and after the fix the top's steps ran in
+  the same clone on `de998bc` (run signoff-1). The quadrant's scan stitching
+  still has its own copy of the per-chain procedures that the top's now
+  keeps beside its stitching, to be merged when the quadrant is next rebuilt.
+- The quadrant's flow SDC times `scan_en` without a reference pin, so its
+  tree stage repairs hold on scan-enable pins that sign-off does not time that
+  way.
