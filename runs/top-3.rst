@@ -69,8 +69,13 @@ The top's steps of ``make signoff`` (signoff-1) on ``de998bc``, with the
 quadrant of that run, 12 threads: placement 126 s, tree 88 s, routing
 4,317 s (sharing the machine with a quadrant ECO trial), final 148 s, no
 router violation. The TopMetal2 straps are 4.8 um wide here, since top-c's
-DRC found six TM2.bR markers beside the 8 um straps. Its sign-off run, decks
-included, has equiv, rtl, gatesim (24 of 24), crossings (no unlisted
+DRC found six TM2.bR markers beside the 8 um straps. Its DRC found no marker
+in the main rules (wells, front end, back end) and none in four of the six
+parts of the kit's extra rules; parts 0 and 4 were still running after 68
+minutes when this pass landed, so the DRC verdict of top-e is not in. The
+``extra_rules = false`` setting of ``de998bc`` does nothing at the top, whose
+own cell count is under 10,000, and is gone again. The rest of its sign-off
+run has equiv, rtl, gatesim (24 of 24), crossings (no unlisted
 crossing), bench, coverage, mutants, structure, placement, macros, grid,
 routing, antenna, power, IR drop, LVS, corners, parasitics, sdc, constrained
 and exceptions passing. Open, each under its pending row:
@@ -92,6 +97,9 @@ and exceptions passing. Open, each under its pending row:
      - 0.728 ns in func, 2.56 ns for ``scan_clk``
    * - electrical, slow
      - 104 slew, 34 capacitance, 2 fanout misses
+
+Flat timing, the crossing-skew report and the idle-power report wait for
+this run to end and had not run when this pass landed.
 
 The scan flush of the routed top passes through all eight chains::
 

@@ -29,11 +29,6 @@ lef = "build/views/hze_quadrant/hze_quadrant.lef"
 gds = "build/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.gds"
 lib = { slow = "build/views/hze_quadrant/hze_quadrant_slow.lib", typical = "build/views/hze_quadrant/hze_quadrant_typ.lib", fast = "build/views/hze_quadrant/hze_quadrant_fast.lib" }
 
-# The extra rules run single-threaded over the whole 10 mm2 die and had not
-# ended after two hours on top-c; a release of this size leaves them out too.
-[decks]
-extra_rules = false
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -59,7 +59,7 @@ Quadrant figures are from its whole sign-off run after the timing ECO
 | Idle standard-cell power | 15% of full load | 1.62% (placed quadrant, top without wires; estimate) | idle-power-1 (`runs/reports-1.rst`) |
 | Flops behind clock gates | 90% | 99.5% | idle-power-1 (`runs/reports-1.rst`) |
 | Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.043% | signoff-1, top-d |
-| DRC and LVS | clean | quadrant clean; top LVS clean, top DRC see `runs/top-3.rst` | signoff-1, top-e |
+| DRC and LVS | clean | quadrant clean; top LVS clean, top DRC main rules clean, 4 of 6 extra-rule parts clean, 2 unfinished at landing | signoff-1, top-e |
 | Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops, top 8 chains of 3,106 to 3,279 flops (25,047) shift cleanly | signoff-1, top-e |
 
 ## Tools
@@ -137,8 +137,11 @@ The main open items, each in `signoff/pending` with its figure:
   left of shift hold is functional paths from the ring node into the hub's
   branch, which `shift` times on `scan_clk` with the ring node's branch about
   2.5 ns early, and the ring outputs.
-- The idle-power report on the final netlists and the flat timing of top-e's
-  layout are in `runs/signoff-1.rst` where they finished in this pass.
+- Not run in this pass: the idle-power report on the final netlists, the
+  flat timing and crossing-skew report of top-e's layout (they wait for the
+  top's sign-off run, whose extra DRC rules had not ended at landing), and a
+  `--record` run of the top. Their pending rows still give the flat-1 and
+  idle-power-1 figures.
 - The quadrant is 43,753 logic cells against a plan of 18,000, mostly in the
   six read ports of its descriptor table, so the top die is 8,241.60 um wide
   against the plan's 7.35 mm (design review H5).
