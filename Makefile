@@ -16,7 +16,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-parasitics quadrant-eco \
   quadrant-signoff quadrant-eco-parasitics quadrant-views \
   quadrant-report quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-report top-signoff scan-flush-top signoff clean
+  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-report top-signoff scan-flush-top signoff handoff clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
@@ -65,9 +65,21 @@ quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-report quadra
 
 # The timing ECO repairs the routed quadrant against the parasitics that
 # sign-off extracts from it.
+# The extraction reruns only when the final database or the configuration
+# changes.
+QUADRANT_BASE := $(BUILD_DIR)/signoff/hze_quadrant.base
+PARASITICS_KEY = $(shell cat $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.odb \
+  signoff/hze_quadrant.toml signoff/hze_quadrant.limits.toml | sha256sum | cut -c1-16)
 quadrant-parasitics: quadrant-final
-	signoff run signoff/hze_quadrant.toml -D variant=base -j $(THREADS) --only parasitics \
-	  --out $(BUILD_DIR)/signoff/hze_quadrant.base
+	@if [ "$$(cat $(QUADRANT_BASE).key 2>/dev/null)" = "$(PARASITICS_KEY)" ] && \
+	  ls $(QUADRANT_BASE)/parasitics/*.spef > /dev/null 2>&1; then \
+	  echo "hze_quadrant parasitics: up to date"; \
+	else \
+	  rm -f $(QUADRANT_BASE).key && \
+	  signoff run signoff/hze_quadrant.toml -D variant=base -j $(THREADS) --only parasitics \
+	    --out $(QUADRANT_BASE) && \
+	  echo "$(PARASITICS_KEY)" > $(QUADRANT_BASE).key; \
+	fi
 
 quadrant-eco: quadrant-parasitics
 	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
@@ -128,7 +140,7 @@ four-state:
 # top flow on the quadrant's views, to GDS
 TOP_FINAL_NETLIST := $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/base/6_final.v
 top-final top-report:
-	$(MAKE) -C flow -f top.mk $@ QUADRANT_VIEWS=$(PROJECT_DIR)/$(QUADRANT_VIEWS) TOP_CORES=$(THREADS)
+	$(MAKE) -C flow -f top.mk $@ TOP_CORES=$(THREADS)
 
 top-signoff:
 	-signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
@@ -145,6 +157,7 @@ FLOW_THREADS ?= 12
 signoff:
 	$(MAKE) quadrant-eco THREADS=$(FLOW_THREADS)
 	-$(MAKE) -k -j 4 signoff-steps
+	$(MAKE) handoff
 
 SIGNOFF_STEPS := so-quadrant-signoff so-views so-top-final so-top-signoff so-four-state \
   so-scan-flush-quadrant so-scan-flush-top so-flat-timing so-crossing-skew so-idle-power
@@ -155,7 +168,7 @@ so-quadrant-signoff:
 so-views:
 	$(RUN_ECO_PARASITICS)
 	$(RUN_VIEWS)
-so-top-final: so-views
+so-top-final:
 	$(MAKE) top-final
 so-top-signoff: so-top-final so-quadrant-signoff
 	-signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
@@ -198,6 +211,9 @@ idle-power:
 QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.v
 scan-flush-quadrant: quadrant-eco
 	python3 scripts/scan_flush.py hze_quadrant $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_quadrant
+
+# hand-off views of both levels
+include handoff.mk
 
 clean:
 	rm -rf $(BUILD_DIR)/*

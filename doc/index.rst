@@ -6,5 +6,6 @@ Pattie-HZE
 
    specification
    interface
+   integration
    timing_budgets
    design_review

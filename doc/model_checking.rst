@@ -231,27 +231,64 @@ consecutive cycles of one lane (counts 2 and 1), and fine bins 0, 8 and 1
 ``lane_fixed_priority``. Both lanes ask for bank 0 and lane 0 keeps winning
 while it has entries, so lane 1 waits two cycles. Test: all four lanes of
 quadrant 0 send to bank 0 on every cycle for 400 cycles (zones 0, 4, 8 and 12,
-coarse bin 0, all in bank 0). The four ``LOST`` counters must differ by at most
+coarse bin 0, all in bank 0). Each ``LOST`` counter must equal the count of the
+testbench's lane model (below), the four must differ by at most
 ``LANE_FIFO_DEPTH + 4``, and ``BINNED`` plus the lost timestamps must equal
-1,600. Where the testbench can see the bin stage, it asserts that a request is
-granted within 3 retries.
+1,600. With the pointer fixed, the first lane would take every grant while it
+has entries, far outside both bounds.
 
 ``lane_head_not_stalled``. Lane 1 loses bank 0 while a new timestamp arrives,
 and the arrival overwrites the held head entry, which is lost. Test: lanes 0
 and 1 send fine bin 0 at cycle ``t``. Lane 0 then sends fine bins 2 and 4, and
 lane 1 fine bins 3 and 5 (banks 1 and 2), at ``t + 1`` and ``t + 2``, so the
 losing lane has entries behind its held request whichever lane loses. Bin 0
-must count 2 and bins 2 to 5 must count 1, with ``BINNED`` 6 and no loss.
+must count 2 and bins 2 to 5 must count 1, with ``BINNED`` 6 and no loss. The
+same rule has a second case, the invariant that the head is filled before the
+FIFO: a stalled lane whose head is empty must still take an arrival into the
+head. Test: lane 3 sends one timestamp to bank 1 alone, which moves the
+pointer to lane 0, and then loses bank 1 to lane 2 with nothing behind it,
+while its next timestamp arrives in the stall cycle. Both lanes then send to
+bank 1 on every cycle for 40 cycles. Had the arrival gone into the FIFO, lane 3
+would fall one cycle behind and lane 2 would lose one timestamp fewer than the
+lane model gives.
 
 In the testbench, the burst run sends back-to-back and one-apart updates to
 one bin and to both halves of one word, and the frames run checks that the
 first fine counts after the scans start from 0, which covers the first two
-traces in another form. The hazards run carries every trace above as a
-directed test in zone 0 and bank 0 of one quadrant, with the expected counts
-asserted. Removing the ``A_MEN`` drop leaves the counts correct, since the
+traces in another form. The ``hazards`` run carries every trace above as a
+directed test with the expected counts asserted. The three traces
+``bank_one_entry_history``, ``lane_fixed_priority`` and
+``lane_head_not_stalled`` are written as tasks of those names, and each prints
+its name with its plan and then ``passed`` or ``failed`` in the log of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trace
+     - Quadrants in the ``hazards`` run
+     - Checked at
+   * - ``bank_one_entry_history``
+     - 0 (bins 0, 8, 0) and 1 (bins 0, 8, 1), second fine pass
+     - raw words of zones 0 and 64
+   * - ``lane_fixed_priority``
+     - 2 and 1 on bank 0, 3 and 0 on each bank in turn
+     - ``LOST`` and ``BINNED`` between the passes, ``LOST`` after the frame
+   * - ``lane_head_not_stalled``, held head
+     - 2 (lanes 0 and 1) and 3 (lanes 2 and 3), second fine pass
+     - raw words of zones 128 and 192, ``BINNED`` and ``LOST`` of quadrant 2
+   * - ``lane_head_not_stalled``, empty head
+     - 0 and 1 in the first coarse pass, 2 and 3 in the second
+     - ``LOST[2]`` and ``LOST[3]``
+
+The testbench cannot see the bin stage, so it checks the arbitration through
+the loss counters instead. It holds a model of the lanes with the rules of
+``lane_arbitration.m`` at full size: a FIFO of ``LANE_FIFO_DEPTH`` entries, the
+head, lookup and bin stages, a stall that holds all three, and a round-robin
+pointer per bank that moves to the lane after the winner. It steps once per
+``clk_tdc`` edge on the timestamps taken in each pass, with the bank that the
+binning rules give, and every run checks each ``LOST`` counter against it
+exactly. Removing the ``A_MEN`` drop leaves the counts correct, since the
 SRAM model returns the old data, so only the wrapper's assertion catches it.
-The bench cannot see the bin stage, so the assertion that a request is granted
-within 3 retries is not written.
 
 Decisions for the specification
 -------------------------------

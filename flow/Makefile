@@ -36,7 +36,9 @@ FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))
 # The ECO repairs against the parasitics that sign-off extracted from the
 # final database, so they are among its inputs.
 ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.base/parasitics
-ECO_KEY := $(call key,$(QUADRANT_DIR)/eco.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef),$(FINAL_KEY))
+# The SPEF's *DATE line changes on every extraction, so it is left out.
+ECO_SPEF_SUM = $(shell for f in $(sort $(wildcard $(ECO_SPEF_DIR)/*.spef)); do grep -v '^\*DATE' $$f; done | sha256sum | cut -c1-16)
+ECO_KEY = $(call key,$(QUADRANT_DIR)/eco.tcl,$(FINAL_KEY) $(ECO_SPEF_SUM))
 
 # ORFS steps of each stage; the place stage ends with its timing repair
 SYNTH = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -15,7 +15,7 @@ include $(TOP_DIR)/rtl.mk
 # Views of the quadrant. By default they are written from the placed
 # quadrant; QUADRANT_VIEWS names a folder with routed ones instead
 # (hze_quadrant.lef, hze_quadrant_slow.lib, hze_quadrant_fast.lib).
-QUADRANT_SOURCE ?= $(TOP_PROJECT_DIR)/build/flow/hze_quadrant/placed.odb
+QUADRANT_SOURCE ?= $(TOP_PROJECT_DIR)/build/flow/results/ihp-sg13g2/hze_quadrant/base/4_cts.odb
 TOP_VIEWS_OWN := $(TOP_BUILD_DIR)/quadrant
 QUADRANT_VIEWS ?= $(TOP_VIEWS_OWN)
 VIEW_FILES := $(addprefix $(QUADRANT_VIEWS)/, hze_quadrant.lef hze_quadrant_slow.lib hze_quadrant_fast.lib)
@@ -42,7 +42,7 @@ TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_LIBRARY) $(addprefix $(TOP_DIR)/, \
 TOP_PLACE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, \
   pins.tcl scan_stitch.tcl release_fences.tcl place_check.tcl),$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, cells.tcl clock.tcl post_cts.tcl),$(TOP_PLACE_KEY))
-TOP_ROUTE_KEY := $(call top_key,$(wildcard $(addprefix $(TOP_DIR)/, antenna.tcl)),$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, antenna.tcl post_grt.tcl setup.tcl),$(TOP_CTS_KEY))
 TOP_FINAL_KEY := $(call top_key,$(wildcard $(QUADRANT_GDS)),$(TOP_ROUTE_KEY))
 
 # ORFS steps of each stage

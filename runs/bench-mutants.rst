@@ -118,3 +118,65 @@ drops it within three ``clk_ring`` edges, less than the minimum reset), a new
 ring request while the previous acknowledge is still seen (at least 14 ring
 cycles separate two answers), and the ``default`` arms of three case
 statements.
+
+After the lane model
+--------------------
+
+The survivors above were looked at again, one by one, for anything that a port
+can show. Only one can be seen there: the head-free term of lane 3 stuck at 0.
+With it, an arrival during a stall goes into the FIFO when the head is empty,
+against the rule that the head is filled first. The lane then falls one cycle
+behind, which shows in the ``LOST`` counters once its bank is flooded. The
+other survivors change no port in any cycle:
+
+* ``sequencer_busy`` stuck at 1 holds the root gates open between frames,
+  which changes power only,
+* a counter's gate enable stuck at 1 reloads the same count,
+* ``ask_valid`` and ``lookup_valid`` without reset reload 0 at the first edge
+  inside ``rst_n``, since the root gates open asynchronously with the reset
+  and the reset synchronizer holds ``rst_tdc_n`` for at least one edge after
+  even the shortest pulse,
+* the zero-peak constant of the peak engine only sets the magnitude of a
+  record with no peak, and that record does not carry the field.
+
+A bench assertion on the root gate or on a counter's gate enable would have to
+reach inside the design, which the design check refuses, so these stay.
+
+The testbench now holds a model of the lanes as the interface specification
+states them: a FIFO of ``LANE_FIFO_DEPTH`` entries, the head, lookup and bin
+stages, a stall that holds all three, and a round-robin pointer per bank. It
+steps once per ``clk_tdc`` edge on the timestamps taken in each pass, and every
+run compares each ``LOST`` counter with it exactly. The ``hazards`` run now
+writes the Murphi counterexamples ``bank_one_entry_history``,
+``lane_fixed_priority`` and ``lane_head_not_stalled`` as tasks of those names,
+each printing its plan and then ``passed`` or ``failed``. The last one gained a
+second case, a stall with an empty head, in every quadrant. The head-free
+mutant (number 24 of the quadrant's draw) now fails the run::
+
+    ERROR at 69123.570 ns, clk_tdc edge 9216: LOST[2] of quadrant 0 is 10, the lane model gives 11
+
+The figures come from the working tree after ``1a23566``, with
+``signoff run signoff/hze_top.toml --only lock,design,bench,mutants,coverage``
+and the same for ``hze_quadrant.toml``, both on 4 cores at the same time.
+Before is the last table of the previous section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before, all / control
+     - After, all / control
+   * - top
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20
+   * - quadrant
+     - 28 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20
+
+Coverage did not move: lines 99.42% (1,362 of 1,370) and branches 99.01% (599
+of 605) at the top, lines 99.78% (887 of 889) and branches 99.72% (357 of 358)
+in the quadrant. The model costs simulation time. The twelve runs took 34.4 s
+of CPU time at the top (``rtl_simulation_s``), against 26.9 s before, and
+``hazards`` alone went from 1.5 s to 3.2 s. The bench check took 216 s of wall
+time at the top and 305 s in the quadrant, with both runs sharing the cores.
+Gate-level simulation was not run for this change.

@@ -193,6 +193,46 @@ and are estimates.
      - 0 (router)
      - 
      - 
+   * - q-cts-2
+     - this record's commit
+     - clock tree, 300 um buffer distance, long leaves split
+     - -0.43
+     - -0.48
+     - +0.02
+     - 
+     - 
+     - 
+     - 
+   * - q-route-2
+     - this record's commit
+     - global route with repair, hold repair unfinished at landing
+     - +0.019
+     - 
+     - -0.036 (under repair)
+     - 0
+     - not run
+     - 
+     - 
+   * - top-f
+     - this record's commit
+     - global route with repair, detailed routing unfinished at landing
+     - -0.021
+     - -0.1
+     - -0.622 (flow SDC)
+     - 0
+     - 12 (router, pass 41)
+     - 
+     - 
+   * - drc-2
+     - ``de998bc``
+     - top-e's DRC with extra rules, two flat parts stopped
+     - 
+     - 
+     - 
+     - 
+     - 0 in 7 of 9 parts
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -215,3 +255,5 @@ Records
    signoff-1
    reports-1
    bench-mutants
+   clock-1
+   reports-2

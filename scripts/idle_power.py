@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Idle-power report: standard-cell power idle against full load, and the share of flops behind clock gates."""
 import argparse
+import json
 import os
 import pathlib
 import re
@@ -27,9 +28,22 @@ CELL_MODELS = [PDK / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
                PDK / "sg13g2_sram" / "verilog" / f"{SRAM}.v",
                PDK / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 CLOCK_GATE = re.compile(r"^sg13g2_(slgcp_1|lgcp_\d+)$")
-BENCH = ROOT / "tb" / "hze_power_tb.sv"
-BENCH_TOP = "hze_power_tb"
-SCOPE = "hze_power_tb/dut"
+DESIGN = ROOT / "designs" / "hze_top.json"
+BENCH = ROOT / "tb" / "hze_tb.sv"
+BENCH_TOP = "hze_tb"
+WORKLOAD = "workload"
+CAPTURE_TOP = "power_capture"
+REPLAY_TOP = "power_replay"
+SCOPE = f"{REPLAY_TOP}/dut"
+
+# window lengths in clk_tdc cycles
+WARMUP_CYCLES = 64
+FULL_CYCLES = 1024
+SETTLE_CYCLES = 64
+
+# A clock net that feeds more flops than this directly has not been through
+# clock tree synthesis. The routed levels stay under 10.
+TREE_FANOUT_MAX = 32
 
 
 class ReportError(Exception):
@@ -412,6 +426,7 @@ class Design:
         """Every flop as (level, path, cell, clock source), the level being the top or a child instance of it."""
         result = []
         latches = 0
+        self.clock_pins = []
 
         def walk(stack):
             nonlocal latches
@@ -430,11 +445,82 @@ class Design:
                     source = ("undriven", self.path(stack, name))
                 else:
                     source = self.trace_clock(stack, clock_bits[0])
+                    self.clock_pins.append((stack, clock_bits[0]))
                 level = stack[1][1] if len(stack) > 1 else self.top
                 result.append((level, self.path(stack, name), cell, source))
 
         walk([(self.top, self.top)])
         return result, latches
+
+
+    def clock_network(self):
+        """Buffers and inverters on the clock paths of the flops, by level, through every clock gate up to the
+        source, and the number of flop clock pins that each driver feeds directly."""
+        buffers = {}
+        fanout = {}
+        seen = set()
+        for stack, bit in self.clock_pins:
+            first = True
+            for _ in range(10000):
+                hop = self.next_cell(stack, bit)
+                if hop is None:
+                    break
+                stack, name, cell_name, through = hop
+                if first:
+                    key = self.path(stack, name)
+                    fanout[key] = fanout.get(key, 0) + 1
+                    first = False
+                key = self.path(stack, name)
+                if key in seen:
+                    break
+                seen.add(key)
+                if through is None:
+                    break
+                if not self.cells[cell_name]["clock_gate"] and not CLOCK_GATE.match(cell_name):
+                    owner = stack[1][1] if len(stack) > 1 else self.top
+                    buffers[owner] = buffers.get(owner, 0) + 1
+                bit = self.instance_map(self.modules[stack[-1][0]])[name][1][through][0]
+        return buffers, fanout
+
+    def next_cell(self, stack, bit):
+        """The leaf cell that drives bit, as (stack, instance, cell, input to follow or None)."""
+        for _ in range(10000):
+            module = self.modules[stack[-1][0]]
+            if bit in ("0", "1", "x"):
+                return None
+            driver = self.drivers[module.name].get(bit)
+            if driver is None:
+                return None
+            if driver[0] == "alias":
+                bit = driver[1]
+            elif driver[0] == "port":
+                if len(stack) == 1:
+                    return None
+                parent = self.modules[stack[-2][0]]
+                _, connections = self.instance_map(parent)[stack[-1][1]]
+                port, _ = split_bit(bit)
+                parent_bits = connections.get(port, [])
+                child_bits = module.bits(port)
+                if bit not in child_bits or len(parent_bits) != len(child_bits):
+                    return None
+                bit = parent_bits[child_bits.index(bit)]
+                stack = stack[:-1]
+            elif driver[0] == "child":
+                cell, _ = self.instance_map(module)[driver[1]]
+                stack = stack + [(cell, driver[1])]
+                bit = driver[2]
+            else:
+                name = driver[1]
+                cell, connections = self.instance_map(module)[name]
+                info = self.cells[cell]
+                if info["clock_gate"] or CLOCK_GATE.match(cell):
+                    through = "CLK" if connections.get("CLK") else None
+                else:
+                    through = pass_through_input(info)
+                    if through is not None and not connections.get(through):
+                        through = None
+                return stack, name, cell, through
+        raise ReportError(f"clock trace from {bit} does not end")
 
 
 def split_bit(bit):
@@ -462,7 +548,8 @@ def gating_count(netlists, top, cells):
         else:
             key = (level, source[0], source[1])
             ungated_sources[key] = ungated_sources.get(key, 0) + 1
-    return levels, ungated_sources, latches
+    buffers, fanout = design.clock_network()
+    return levels, ungated_sources, latches, buffers, fanout
 
 
 # ----------------------------------------------------------------------
@@ -472,43 +559,332 @@ def gating_count(netlists, top, cells):
 def run(command, log, cpus):
     if cpus:
         command = ["taskset", "-c", cpus] + command
-    BUILD.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=BUILD)
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=log.parent)
     return result.returncode
 
 
-def simulate(netlists, out, full_cycles, idle_cycles, cpus):
-    image = out / "gate.vvp"
-    vcd = out / "gate.vcd"
-    sources = [str(BENCH)] + [str(path) for path in netlists] + [str(path) for path in CELL_MODELS]
-    missing = [path for path in sources if not pathlib.Path(path).exists()]
+def port_list(module, names):
+    return "{" + ", ".join(f"bench.{name}" if module else name for name in names) + "}"
+
+
+def width(top, names):
+    total = 0
+    for name in names:
+        total += len(top.bits(name))
+    return total
+
+
+def port_groups(top):
+    """Inputs, outputs compared on clk_tdc, outputs compared on clk_ring."""
+    inputs = [port for port in top.ports if top.direction.get(port) == "input"]
+    outputs = [port for port in top.ports if top.direction.get(port) == "output"]
+    ring = [port for port in outputs if port.startswith("ring_out")]
+    # scan_out follows the last flop of each chain, whatever its clock, so
+    # it is left out of the comparison; functional mode never reads it.
+    tdc = [port for port in outputs if port not in ring and not port.startswith("scan_out")]
+    return inputs, tdc, ring
+
+
+def capture_source(top, stimulus, warmup, full_cycles, settle):
+    inputs, tdc, ring = port_groups(top)
+    return f"""`timescale 1ns/1ps
+module {CAPTURE_TOP};
+  {BENCH_TOP} bench ();
+
+  integer stimulus = 0;
+  integer state = 0;
+  integer count = 0;
+  wire [{width(top, inputs) - 1}:0] inputs = {port_list(True, inputs)};
+  wire [{width(top, tdc) - 1}:0] tdc_outputs = {port_list(True, tdc)};
+  wire [{width(top, ring) - 1}:0] ring_outputs = {port_list(True, ring)};
+
+  function automatic longint picoseconds();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  initial begin
+    stimulus = $fopen("{stimulus}", "w");
+    $fwrite(stimulus, "I %0d %h\\n", picoseconds(), inputs);
+  end
+
+  always @(inputs)
+    if (stimulus != 0)
+      $fwrite(stimulus, "I %0d %h\\n", picoseconds(), inputs);
+
+  always @(negedge bench.clk_tdc)
+    if (bench.run_started)
+      $fwrite(stimulus, "T %0d %h\\n", picoseconds(), tdc_outputs);
+
+  always @(negedge bench.clk_ring)
+    if (bench.run_started)
+      $fwrite(stimulus, "R %0d %h\\n", picoseconds(), ring_outputs);
+
+  // full load inside the coarse pass, idle from the end of the frame to the end of the run
+  always @(posedge bench.clk_tdc) begin
+    case (state)
+      0: if (bench.array_state.name() == "ARRAY_COARSE") begin
+        state = 1;
+        count = 0;
+      end
+      1: begin
+        count++;
+        if (count == {warmup}) begin
+          $display("WINDOW_START full %0d", picoseconds());
+          state = 2;
+          count = 0;
+        end
+      end
+      2: begin
+        count++;
+        if (bench.array_state.name() != "ARRAY_COARSE") begin
+          $display("WINDOW_ERROR the coarse pass ended inside the full-load window");
+          state = 6;
+        end else if (count == {full_cycles}) begin
+          $display("WINDOW_END full %0d", picoseconds());
+          state = 3;
+        end
+      end
+      3: if (bench.frames_done > 0) begin
+        state = 4;
+        count = 0;
+      end
+      4: begin
+        count++;
+        if (count == {settle}) begin
+          $display("WINDOW_START idle %0d", picoseconds());
+          state = 5;
+        end
+      end
+      5: if (bench.run_finished) begin
+        $display("WINDOW_END idle %0d", picoseconds());
+        state = 6;
+      end
+      default: ;
+    endcase
+  end
+
+  final
+    $fclose(stimulus);
+endmodule
+"""
+
+
+def replay_source(top):
+    inputs, tdc, ring = port_groups(top)
+    declarations = []
+    for port in inputs + tdc + ring + [port for port in top.ports if port.startswith("scan_out")]:
+        kind = "reg" if top.direction[port] == "input" else "wire"
+        span = f" [{top.ranges[port][0]}:{top.ranges[port][1]}]" if port in top.ranges else ""
+        declarations.append(f"  {kind}{span} {port};")
+    connections = ",\n".join(f"    .{port}({port})" for port in top.ports)
+    widest = max(width(top, inputs), width(top, tdc), width(top, ring))
+    if ring != ["ring_out_valid", "ring_out_data"]:
+        raise ReportError(f"ring outputs {ring}, not ring_out_valid and ring_out_data")
+    data_width = width(top, ["ring_out_data"])
+    valid_bit = data_width
+    data_bits = f"{data_width - 1}:0"
+    return f"""`timescale 1ps/1ps
+module {REPLAY_TOP};
+{chr(10).join(declarations)}
+
+  {top.name} dut (
+{connections}
+  );
+
+  reg [7:0] kind;
+  reg [63:0] at;
+  reg [{widest - 1}:0] value;
+  reg [8 * 1024 - 1:0] path;
+  integer stimulus;
+  integer compared;
+  integer mismatches;
+  integer unknowns;
+  integer index;
+  reg wrong;
+  reg unknown;
+
+  // A netlist bit that is unknown where the RTL has a value is counted
+  // apart from one with the other value.
+  task compare(input [{widest - 1}:0] seen, input [{widest - 1}:0] expected, input [8 * 8 - 1:0] group);
+    begin
+      compared = compared + 1;
+      wrong = 0;
+      unknown = 0;
+      for (index = 0; index < {widest}; index = index + 1)
+        if (seen[index] !== expected[index]) begin
+          if (seen[index] === 1'b0 || seen[index] === 1'b1)
+            wrong = 1;
+          else
+            unknown = 1;
+        end
+      if (wrong) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 5)
+          $display("MISMATCH %0s at %0d ps: netlist %b, bench %b", group, $time, seen, expected);
+      end else if (unknown) begin
+        unknowns = unknowns + 1;
+        if (unknowns <= 5)
+          $display("UNKNOWN %0s at %0d ps: netlist %b, bench %b", group, $time, seen, expected);
+      end
+    end
+  endtask
+
+  initial begin
+    compared = 0;
+    mismatches = 0;
+    unknowns = 0;
+    if (!$value$plusargs("stimulus=%s", path))
+      $fatal(1, "no +stimulus");
+    stimulus = $fopen(path, "r");
+    while ($fscanf(stimulus, " %c %d %h", kind, at, value) == 3) begin
+      if (at > $time)
+        #(at - $time);
+      if (kind == "I")
+        {port_list(False, inputs)} = value;
+      else if (kind == "T")
+        compare({port_list(False, tdc)}, value, "clk_tdc");
+      else if (kind == "R") begin
+        // The ring crosses to clk_tdc and back through synchronizers, so
+        // a response can leave a clk_ring cycle apart in the two
+        // simulators. Its bytes are compared in order instead.
+        if (ring_out_valid !== 1'b0)
+          $display("RING netlist %b %b", ring_out_valid, ring_out_data);
+        if (value[{valid_bit}] === 1'b1)
+          $display("RING bench 1 %b", value[{data_bits}]);
+      end
+    end
+    $display("REPLAY %0d compared %0d mismatches %0d unknown", compared, mismatches, unknowns);
+    $finish;
+  end
+
+  // activity windows
+  initial begin : windows
+    reg [63:0] full_start;
+    reg [63:0] full_end;
+    reg [63:0] idle_start;
+    reg [63:0] idle_end;
+    reg [8 * 1024 - 1:0] vcd;
+    if (!$value$plusargs("vcd=%s", vcd) || !$value$plusargs("full_start=%d", full_start)
+        || !$value$plusargs("full_end=%d", full_end) || !$value$plusargs("idle_start=%d", idle_start)
+        || !$value$plusargs("idle_end=%d", idle_end))
+      $fatal(1, "window plusargs missing");
+    $dumpfile(vcd);
+    #(full_start);
+    $dumpvars(0, dut);
+    #(full_end - full_start);
+    $dumpoff;
+    $display("WINDOW full %0.3f %0.3f", full_start / 1000.0, full_end / 1000.0);
+    #(idle_start - full_end);
+    $dumpon;
+    #(idle_end - idle_start);
+    $dumpoff;
+    $display("WINDOW idle %0.3f %0.3f", idle_start / 1000.0, idle_end / 1000.0);
+  end
+endmodule
+"""
+
+
+def simulate(netlists, top, out, full_cycles, cpus):
+    """Activity of the bench's sustained workload on the gate-level netlists.
+
+    The bench runs on the RTL in Verilator, since Icarus cannot read it, and
+    its stimulus at the ports is recorded. Icarus then plays that stimulus
+    into the netlists and checks their outputs against the RTL's."""
+    design = json.loads(DESIGN.read_text())
+    rtl = [ROOT / name for name in design["files"]]
+    missing = [str(path) for path in rtl + [BENCH] + CELL_MODELS + [pathlib.Path(name) for name in netlists]
+               if not pathlib.Path(path).exists()]
     if missing:
         raise ReportError(f"simulation input missing: {missing[0]}")
+    stimulus = out / "stimulus.txt"
+    capture = out / "capture.sv"
+    capture.write_text(capture_source(top, stimulus, WARMUP_CYCLES, full_cycles, SETTLE_CYCLES))
 
-    # Icarus can't take the specify blocks of the kit's models, so they are
-    # left out. The simulation is zero-delay in any case.
-    if run(["iverilog", "-g2012", "-gno-specify", "-s", BENCH_TOP, "-o", str(image)] + sources,
-           out / "compile.log", cpus) != 0:
-        raise ReportError(f"the gate-level bench does not compile, see {out / 'compile.log'}")
-
-    log = out / "simulation.log"
-    run(["vvp", "-n", str(image), f"+full_cycles={full_cycles}", f"+idle_cycles={idle_cycles}", f"+vcd={vcd}"],
-        log, cpus)
+    # workload on the RTL
+    objects = out / "capture"
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+               "-Wno-SPECIFYIGN", "--top-module", CAPTURE_TOP, "--Mdir", str(objects), "-o", "capture", "-j", "1",
+               str(capture)] + [str(path) for path in rtl] + [str(BENCH)] + [str(path) for path in CELL_MODELS]
+    if run(command, out / "capture_build.log", cpus) != 0:
+        raise ReportError(f"the workload capture does not build, see {out / 'capture_build.log'}")
+    log = out / "capture.log"
+    run([str(objects / "capture"), f"+test={WORKLOAD}", "+period_ns=7.5"], log, cpus)
     lines = log.read_text().splitlines()
     if "BENCH PASS" not in lines:
         failures = [line for line in lines if "ERROR" in line or "FAIL" in line]
-        raise ReportError(f"the power bench failed: {failures[:3] or lines[-3:]}, see {log}")
-    windows = {}
+        raise ReportError(f"the bench's {WORKLOAD} run failed: {failures[:3] or lines[-3:]}, see {log}")
+    errors = [line.split(None, 1)[1] for line in lines if line.startswith("WINDOW_ERROR")]
+    if errors:
+        raise ReportError(errors[0])
+    bounds = {}
     figures = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 3 and fields[0] in ("WINDOW_START", "WINDOW_END"):
+            bounds.setdefault(fields[1], [None, None])[fields[0] == "WINDOW_END"] = int(fields[2])
+        if len(fields) == 3 and fields[0] == "FIGURE":
+            figures[fields[1]] = fields[2]
+    if set(bounds) != {"full", "idle"} or None in bounds["full"] + bounds["idle"]:
+        raise ReportError(f"the {WORKLOAD} run gave windows {bounds}, not a full-load and an idle one")
+
+    # the same stimulus into the netlists
+    replay = out / "replay.sv"
+    replay.write_text(replay_source(top))
+    image = out / "replay.vvp"
+    vcd = out / "gate.vcd"
+    # Icarus can't take the specify blocks of the kit's models, so they are
+    # left out. The simulation is zero-delay in any case.
+    sources = [str(replay)] + [str(path) for path in netlists] + [str(path) for path in CELL_MODELS]
+    if run(["iverilog", "-g2012", "-gno-specify", "-s", REPLAY_TOP, "-o", str(image)] + sources,
+           out / "replay_compile.log", cpus) != 0:
+        raise ReportError(f"the gate-level replay does not compile, see {out / 'replay_compile.log'}")
+    log = out / "replay.log"
+    run(["vvp", "-n", str(image), f"+stimulus={stimulus}", f"+vcd={vcd}",
+         f"+full_start={bounds['full'][0]}", f"+full_end={bounds['full'][1]}",
+         f"+idle_start={bounds['idle'][0]}", f"+idle_end={bounds['idle'][1]}"], log, cpus)
+    lines = log.read_text().splitlines()
+    summary = [line.split() for line in lines if line.startswith("REPLAY ")]
+    if not summary:
+        raise ReportError(f"the gate-level replay did not finish, see {log}")
+    compared, mismatches, unknowns = int(summary[0][1]), int(summary[0][3]), int(summary[0][5])
+    if mismatches or not compared:
+        first = [line for line in lines if line.startswith("MISMATCH")][:1]
+        raise ReportError(f"the netlists' outputs differ from the RTL's in {mismatches} of {compared} samples "
+                          f"({first[0] if first else 'none compared'}), see {log}")
+    streams = {"netlist": [], "bench": []}
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["RING"]:
+            streams[fields[1]].append(fields[2] + " " + fields[3])
+    wrong = [index for index, (seen, expected) in enumerate(zip(streams["netlist"], streams["bench"]))
+             if any(bit in "01" and bit != other for bit, other in zip(seen, expected))]
+    if len(streams["netlist"]) != len(streams["bench"]) or wrong:
+        first = wrong[0] if wrong else min(len(streams["netlist"]), len(streams["bench"]))
+        raise ReportError(f"the netlists sent {len(streams['netlist'])} ring bytes and the RTL {len(streams['bench'])}, "
+                          f"first different at byte {first}, see {log}")
+    ring_unknown = sum(1 for seen in streams["netlist"] if any(bit not in "01 " for bit in seen))
+    unknown_ports = set()
+    inputs, tdc, ring = port_groups(top)
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["UNKNOWN"]:
+            names = [bit for port in (tdc if fields[1] == "clk_tdc" else ring) for bit in top.bits(port)]
+            seen = fields[6].rstrip(",")[-len(names):]
+            unknown_ports.update(split_bit(name)[0] for name, value in zip(names, seen) if value in "xz")
+    windows = {}
     for line in lines:
         fields = line.split()
         if len(fields) == 4 and fields[0] == "WINDOW":
             windows[fields[1]] = (float(fields[2]), float(fields[3]))
-        if len(fields) == 3 and fields[0] == "FIGURE":
-            figures[fields[1]] = fields[2]
     if set(windows) != {"full", "idle"}:
-        raise ReportError(f"the bench gave windows {sorted(windows)}, not full and idle")
+        raise ReportError(f"the replay gave windows {sorted(windows)}, not full and idle")
+    figures["ring_bytes"] = str(len(streams["bench"]))
+    figures["ring_unknown"] = str(ring_unknown)
+    figures["compared_samples"] = str(compared)
+    figures["unknown_samples"] = str(unknowns)
+    figures["unknown_ports"] = " ".join(sorted(unknown_ports)) or "none"
     return vcd, windows, figures
 
 
@@ -575,10 +951,17 @@ def power_script(args, vcd):
     lines.append(f"read_sdc {args.sdc}")
     for spef in args.spef:
         instance, _, path = spef.rpartition("=")
+        # The routed levels keep slashes in their flat names and write their
+        # SPEF with another divider, which the timer must use while reading.
+        divider = spef_divider(path)
+        if divider != "/":
+            lines.append(f"sta::set_path_divider {{{divider}}}")
         if instance:
             lines.append(f"read_spef -path {{{instance}}} {path}")
         else:
             lines.append(f"read_spef {path}")
+        if divider != "/":
+            lines.append("sta::set_path_divider /")
     lines.append(f"read_vcd -scope {args.scope} {vcd}")
     lines.append("report_activity_annotation")
     lines.append("puts \"POWER TOTAL\"")
@@ -590,6 +973,16 @@ def power_script(args, vcd):
     lines.append("puts \"POWER MACROS [llength $macros]\"")
     lines.append("if {[llength $macros]} { report_power -instances $macros -digits 6 }")
     return "\n".join(lines) + "\n"
+
+
+def spef_divider(path):
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            if line.startswith("*DIVIDER"):
+                return line.split()[1]
+            if number > 50:
+                break
+    return "/"
 
 
 def watts(text):
@@ -630,25 +1023,6 @@ def parse_power(text):
                 continue
             result["instances" if section == "levels" else "macros"][fields[4]] = values
     return result
-
-
-def database_views(database, out, cpus):
-    """Netlist and placement-estimated parasitics of a placed database, written in one session so that they match."""
-    netlist = out / f"{database.stem}.v"
-    spef = out / f"{database.stem}.spef"
-    script = out / f"{database.stem}_views.tcl"
-    script.write_text("\n".join([
-        f"read_db {database}",
-        f"read_liberty {STDCELL_LIB}",
-        f"read_liberty {SRAM_LIB}",
-        f"write_verilog {netlist}",
-        f"source {PLATFORM / 'setRC.tcl'}",
-        f"estimate_parasitics -placement -spef_file {spef}"]) + "\n")
-    log = out / f"{database.stem}_views.log"
-    if run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)], log, cpus) != 0 \
-            or not netlist.exists() or not spef.exists():
-        raise ReportError(f"no netlist and parasitics from {database}, see {log}")
-    return netlist, spef
 
 
 def window_power(args, name, vcd, out):
@@ -696,10 +1070,7 @@ def level_power(power, level):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlists", nargs="*", help="netlists, the top's first",
-                        default=[str(ROOT / "build" / "hze_top" / "synth" / "hze_top.v")])
-    parser.add_argument("--partition-db", help="placed or routed database of the partition, whose netlist "
-                        "and placement-estimated parasitics are added for every instance of it")
+    parser.add_argument("netlists", nargs="+", help="final netlists with their clock trees, the top's first")
     parser.add_argument("--top", default="hze_top")
     parser.add_argument("--sdc", default=str(ROOT / "constraints" / "hze_top.func.sdc"),
                         help="functional-mode constraints, for clocks, drivers and loads")
@@ -708,8 +1079,7 @@ def main():
     parser.add_argument("--full-vcd", help="activity of the full-load window, instead of simulating")
     parser.add_argument("--idle-vcd", help="activity of the idle window, instead of simulating")
     parser.add_argument("--scope", default=SCOPE, help="instance path of the top in the VCD")
-    parser.add_argument("--full-cycles", type=int, default=800)
-    parser.add_argument("--idle-cycles", type=int, default=1600)
+    parser.add_argument("--full-cycles", type=int, default=FULL_CYCLES)
     parser.add_argument("--gating-only", action="store_true", help="count gated flops and stop")
     parser.add_argument("--out", default=str(BUILD))
     parser.add_argument("--cpus", default=os.environ.get("POWER_CPUS", ""), help="CPU list for taskset")
@@ -732,20 +1102,25 @@ def main():
         report.append(line)
 
     try:
+        say("Inputs")
+        for netlist in args.netlists:
+            say(f"  netlist {netlist}")
+        say(f"  constraints {args.sdc}")
+        for spef in args.spef:
+            say(f"  parasitics {spef}")
+        say(f"  libraries {STDCELL_LIB.name}, {SRAM_LIB.name} (typical corner, 1.20 V, 25 C)")
+        missing = [path for path in args.netlists + [args.sdc] + [spef.rpartition("=")[2] for spef in args.spef]
+                   if not pathlib.Path(path).is_file()]
+        if missing:
+            raise ReportError(f"input missing: {missing[0]}")
         cells = liberty_cells(STDCELL_LIB)
         cells.update(liberty_cells(SRAM_LIB))
-        estimated_spef = None
-        if args.partition_db:
-            netlist, estimated_spef = database_views(pathlib.Path(args.partition_db).resolve(), out, args.cpus)
-            args.netlists.append(str(netlist))
 
         # flops behind clock gates
-        levels, ungated, latches = gating_count(args.netlists, args.top, cells)
+        levels, ungated, latches, buffers, fanout = gating_count(args.netlists, args.top, cells)
         args.levels = sorted(level for level in levels if level != args.top)
-        if estimated_spef:
-            args.spef += [f"{level}={estimated_spef}" for level in args.levels]
         say("Flops behind a clock gate (sg13g2_slgcp_1 or sg13g2_lgcp_*)")
-        say(f"  {'level':<12}{'flops':>8}{'gated':>8}{'share':>9}")
+        say(f"  {'level':<12}{'flops':>8}{'gated':>8}{'share':>9}{'clock buffers':>15}")
         flops_total = 0
         gated_total = 0
         for level in [args.top] + args.levels:
@@ -753,7 +1128,7 @@ def main():
             flops_total += flops
             gated_total += gated
             share = 100.0 * gated / flops if flops else 0.0
-            say(f"  {level:<12}{flops:>8}{gated:>8}{share:>8.1f}%")
+            say(f"  {level:<12}{flops:>8}{gated:>8}{share:>8.1f}%{buffers.get(level, 0):>15}")
         gated_share = 100.0 * gated_total / flops_total
         say(f"  {'overall':<12}{flops_total:>8}{gated_total:>8}{gated_share:>8.1f}%")
         for (level, kind, source), count in sorted(ungated.items(), key=lambda item: -item[1])[:8]:
@@ -763,6 +1138,14 @@ def main():
         if gated_share < GATED_SHARE_MIN_PCT:
             failures.append(f"{gated_share:.1f}% of flops are behind a clock gate, below {GATED_SHARE_MIN_PCT:.0f}%")
 
+        # A netlist from before clock tree synthesis would leave the trees'
+        # power out of both windows.
+        driver, widest = max(fanout.items(), key=lambda item: item[1], default=("none", 0))
+        say(f"  most flops on one clock driver: {widest} ({driver})")
+        if widest > TREE_FANOUT_MAX:
+            raise ReportError(f"{driver} clocks {widest} flops directly, more than {TREE_FANOUT_MAX}, so the "
+                              "netlists are from before clock tree synthesis")
+
         if not args.gating_only:
             # activity
             if args.full_vcd or args.idle_vcd:
@@ -771,11 +1154,33 @@ def main():
                 vcds = {"full": pathlib.Path(args.full_vcd).resolve(), "idle": pathlib.Path(args.idle_vcd).resolve()}
                 say(f"Activity from {vcds['full']} and {vcds['idle']}")
             else:
-                vcd, windows, figures = simulate(args.netlists, out, args.full_cycles, args.idle_cycles, args.cpus)
-                say(f"Activity from a zero-delay gate-level simulation (Icarus), {args.full_cycles} cycles "
-                    f"of full load and {args.idle_cycles} cycles of idle")
+                top = read_netlists(args.netlists[:1]).get(args.top)
+                if top is None:
+                    raise ReportError(f"the first netlist does not hold {args.top}")
+                vcd, windows, figures = simulate(args.netlists, top, out, args.full_cycles, args.cpus)
+                say(f"Activity of the bench's {WORKLOAD} run ({BENCH.relative_to(ROOT)}), recorded at the ports "
+                    f"on the RTL in Verilator and played into the netlists in Icarus, zero delay")
+                compared = figures.pop("compared_samples")
+                unknowns = int(figures.pop("unknown_samples"))
+                unknown_ports = figures.pop("unknown_ports")
+                ring_bytes = figures.pop("ring_bytes")
+                ring_unknown = int(figures.pop("ring_unknown"))
+                say(f"  outputs of the netlists equal the RTL's in {int(compared) - unknowns} of {compared} clk_tdc "
+                    f"samples and are unknown in {unknowns} (ports: {unknown_ports})")
+                say(f"  the netlists send the RTL's {ring_bytes} ring bytes in order, {ring_unknown} of them with "
+                    f"unknown bits")
+                if unknowns or ring_unknown:
+                    failures.append(f"the netlists' outputs are unknown in {unknowns} of {compared} samples "
+                                    f"({unknown_ports}) and in {ring_unknown} ring bytes, so part of the activity "
+                                    "is unknown")
                 for name, value in figures.items():
                     say(f"  bench {name} {value}")
+                for name, label in (("full", "full load, coarse pass after a 64-cycle warm-up"),
+                                    ("idle", "laser off, from 64 cycles after the frame's last result word "
+                                             "to the end of the run, with the bench's status and counter reads")):
+                    start, end = windows[name]
+                    say(f"  {name} window: {start:.1f} to {end:.1f} ns, {(end - start) / 7.5:.0f} clk_tdc cycles, "
+                        f"{label}")
                 vcds = split_vcd(vcd, windows, out)
                 vcd.unlink()
 
@@ -789,9 +1194,8 @@ def main():
                 say(f"  {name} window: {share:.1f}% of pins annotated from the VCD")
                 if share < ANNOTATED_MIN_PCT:
                     failures.append(f"only {share:.1f}% of pins have activity from the {name} window")
-            say("Parasitics: " + (", ".join(args.spef) if args.spef else "none, pin loads only"))
-            if estimated_spef:
-                say(f"  {estimated_spef.name} is estimated from placement (Steiner trees, no clock tree)")
+            if not args.spef:
+                say("Parasitics: none, pin loads only")
             say("Power at the typical corner (mW); SRAMs are listed apart and not counted")
             say(f"  {'window':<8}{'internal':>10}{'switching':>11}{'leakage':>10}{'cells':>10}{'SRAMs':>10}")
             for name in ("full", "idle"):

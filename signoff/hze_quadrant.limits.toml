@@ -27,3 +27,8 @@ name = ["scan_clk*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline fixed at RTL freeze: die 2,035.68 x 1,020.60 um, 53% at the start
+[[goal]]
+figure = "die_area_um2"
+max = 2077616

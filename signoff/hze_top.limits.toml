@@ -124,3 +124,9 @@ min = 50
 [[goal]]
 figure = "bench_lost_timestamps"
 max = 0
+
+# outline fixed at RTL freeze: die 8,241.60 x 1,217.16 um, four quadrants in a
+# row with 29.76 um channels and the top's strip above them
+[[goal]]
+figure = "die_area_um2"
+max = 10031346

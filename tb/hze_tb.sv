@@ -201,6 +201,7 @@ module hze_tb;
   int unsigned exp_masks [$];
   int exp_tags [$];
   int exp_index;
+  bit zone_mismatch [256];
   int frame_ends [$];
   int frames_done;
   int words_taken;
@@ -745,6 +746,149 @@ module hze_tb;
         if (lane_queue[lane].size() > 0)
           fail($sformatf("stimulus plan: lane %0d still holds %0d entries at the end of the pass", lane, lane_queue[lane].size()));
     end
+    model_follow(edge_number);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // lane model: FIFO, head, lookup and bin stages, round-robin per bank
+  // ------------------------------------------------------------------
+
+  localparam int LANE_FIFO_DEPTH = 8;
+
+  // The model runs this many edges behind the lanes, because the bench learns
+  // that a pass was open only when it captures the start command.
+  localparam int MODEL_LAG = 12;
+
+  int model_fifo_bank [16][LANE_FIFO_DEPTH];
+  int model_fifo_count [16];
+  int model_fifo_first [16];
+  bit model_head_valid [16];
+  int model_head_bank [16];
+  bit model_lookup_valid [16];
+  int model_lookup_bank [16];
+  bit model_request [16];
+  int model_request_bank [16];
+  int model_pointer [4][4];
+  longint model_lost [16];
+  longint model_edge = 0;
+  int model_pass_kind;
+  longint model_pass_first = NEVER;
+  longint model_pass_last = NEVER;
+
+  function automatic void model_reset(longint next_edge);
+    for (int lane = 0; lane < 16 + loop_end_offset; lane++) begin
+      model_fifo_count[lane] = 0;
+      model_fifo_first[lane] = 0;
+      model_head_valid[lane] = 0;
+      model_lookup_valid[lane] = 0;
+      model_request[lane] = 0;
+      model_lost[lane] = 0;
+    end
+    for (int q = 0; q < 4 + loop_end_offset; q++)
+      for (int bank = 0; bank < 4 + loop_end_offset; bank++)
+        model_pointer[q][bank] = 0;
+    model_edge = next_edge;
+    model_pass_first = NEVER;
+    model_pass_last = NEVER;
+  endfunction
+
+  // bank of a timestamp in the pass, or -1 when it is out of window
+  function automatic int bank_of(int lane, int zone, int tdc_time);
+    int global_zone;
+    int index;
+    int pool_bin;
+    global_zone = 64 * (lane / 4) + zone;
+    if (model_pass_kind == 1) begin
+      index = coarse_bin_of(global_zone, tdc_time);
+      pool_bin = 32 * zone + index;
+    end else begin
+      index = fine_bin_of(global_zone, tdc_time);
+      pool_bin = 16 * exp_base[global_zone] + index;
+    end
+    if (index < 0)
+      return -1;
+    return ((pool_bin >> 1) + zone) & 3;
+  endfunction
+
+  // one clk_tdc cycle of all lanes, with what was sampled at its first edge
+  function automatic void model_step(longint edge_number);
+    bit arrival [16];
+    int arrival_bank [16];
+    bit granted [16];
+    int slot;
+    slot = int'(edge_number % 16);
+    for (int lane = 0; lane < 16 + loop_end_offset; lane++) begin
+      arrival[lane] = history_edge[slot] == edge_number && history_valid[slot][lane] &&
+                      edge_number >= model_pass_first && edge_number <= model_pass_last;
+      arrival_bank[lane] = arrival[lane] ? bank_of(lane, history_zone[slot][lane], history_time[slot][lane]) : -1;
+      granted[lane] = 0;
+    end
+
+    // grants
+    for (int q = 0; q < 4 + loop_end_offset; q++) begin
+      for (int bank = 0; bank < 4 + loop_end_offset; bank++) begin
+        for (int i = 0; i < 4 + loop_end_offset; i++) begin
+          int lane;
+          lane = 4 * q + (model_pointer[q][bank] + i) % 4;
+          if (model_request[lane] && model_request_bank[lane] == bank) begin
+            granted[lane] = 1;
+            model_pointer[q][bank] = (lane + 1) % 4;
+            break;
+          end
+        end
+      end
+    end
+
+    for (int lane = 0; lane < 16 + loop_end_offset; lane++) begin
+      bit stall;
+      bit head_free;
+      stall = model_request[lane] && !granted[lane];
+
+      // a full FIFO at the start of the cycle loses the arrival
+      if (arrival[lane] && model_fifo_count[lane] == LANE_FIFO_DEPTH) begin
+        model_lost[lane]++;
+        arrival[lane] = 0;
+      end
+
+      // a stall holds the bin, lookup and head stages together
+      head_free = !model_head_valid[lane] || !stall;
+      if (!stall) begin
+        model_request[lane] = model_lookup_valid[lane] && model_lookup_bank[lane] >= 0;
+        model_request_bank[lane] = model_lookup_bank[lane];
+        model_lookup_valid[lane] = model_head_valid[lane];
+        model_lookup_bank[lane] = model_head_bank[lane];
+      end
+
+      // the head is filled before the FIFO
+      if (head_free) begin
+        if (model_fifo_count[lane] > 0) begin
+          model_head_valid[lane] = 1;
+          model_head_bank[lane] = model_fifo_bank[lane][model_fifo_first[lane]];
+          model_fifo_first[lane] = (model_fifo_first[lane] + 1) % LANE_FIFO_DEPTH;
+          model_fifo_count[lane]--;
+        end else begin
+          model_head_valid[lane] = arrival[lane];
+          model_head_bank[lane] = arrival_bank[lane];
+          arrival[lane] = 0;
+        end
+      end
+      if (arrival[lane]) begin
+        model_fifo_bank[lane][(model_fifo_first[lane] + model_fifo_count[lane]) % LANE_FIFO_DEPTH] = arrival_bank[lane];
+        model_fifo_count[lane]++;
+      end
+    end
+  endfunction
+
+  function automatic void model_follow(longint edge_number);
+    if (pass_known) begin
+      model_pass_kind = pass_kind;
+      model_pass_first = pass_first;
+      model_pass_last = pass_last;
+    end
+    while (model_edge <= edge_number - MODEL_LAG) begin
+      model_step(model_edge);
+      model_edge++;
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -804,11 +948,13 @@ module hze_tb;
       fail($sformatf("result word %08h taken with no word expected", word));
       return;
     end
-    if (((word ^ exp_words[exp_index]) & exp_masks[exp_index]) != 0 || $isunknown(word))
+    if (((word ^ exp_words[exp_index]) & exp_masks[exp_index]) != 0 || $isunknown(word)) begin
+      zone_mismatch[exp_tags[exp_index] >> 12] = 1;
       fail($sformatf("result word %0d (zone %0d, %s) is %08h, expected %08h", exp_index, exp_tags[exp_index] >> 12,
                      (exp_tags[exp_index] & 12'hFFF) == 12'hFFF ? "record" :
                      (exp_tags[exp_index] & 12'hFFF) == 12'hFFE ? "raw header" : $sformatf("raw word %0d", exp_tags[exp_index] & 12'hFFF),
                      word, exp_words[exp_index]));
+    end
     exp_index++;
     while (frame_ends.size() > 0 && exp_index >= frame_ends[0]) begin
       void'(frame_ends.pop_front());
@@ -1120,6 +1266,8 @@ module hze_tb;
     end else if (is_coarse_win(address)) begin
       mirror_cstart[zone_of(address)] = data[13:0];
       mirror_cshift[zone_of(address)] = data[19:16];
+    end else if (address >= 32'h1000 && (address & 32'hFF0) == 32'h200) begin
+      model_lost[4 * ((address >> 12) - 1) + ((address & 32'hF) >> 2)] = 0;
     end else if (address >= 32'h1000 && (address & 32'hFFF) == 32'h210) begin
       exp_out_of_window[(address >> 12) - 1] = 0;
     end else if (address >= 32'h1000 && (address & 32'hFFF) == 32'h214) begin
@@ -1215,6 +1363,7 @@ module hze_tb;
     tdc_reset_fall_edge = tdc_edge;
     tdc_resets++;
     forget_frame();
+    model_reset(tdc_edge);
     reset_mirror();
     cadence_from_edge = NEVER;
     align_from_edge = NEVER;
@@ -1316,6 +1465,8 @@ module hze_tb;
         reg_read(lost_address(q, lane), data);
         lost_read[4 * q + lane] = data;
         lost_sum += data;
+        if (longint'(data) != model_lost[4 * q + lane])
+          fail($sformatf("LOST[%0d] of quadrant %0d is %0d, the lane model gives %0d", lane, q, data, model_lost[4 * q + lane]));
         if (!lossy_quadrant[q] && data != 0)
           fail($sformatf("LOST[%0d] of quadrant %0d is %0d", lane, q, data));
         if (lossy_quadrant[q] && data > offered[4 * q + lane])
@@ -1627,6 +1778,7 @@ module hze_tb;
     #150.0;
     rst_n = 0;
     tdc_reset_fall_edge = tdc_edge;
+    model_reset(tdc_edge);
     $asserton(0, dut);
     rst_ring_n = 0;
     div_sync_requests = 1;
@@ -2630,8 +2782,8 @@ module hze_tb;
   endtask
 
   // bank and lane hazards: the model-checking traces, fair arbitration, counter clears
-  localparam int LANE_FIFO_DEPTH = 8;
   localparam int BURST_CYCLES = 400;
+  localparam int FLOOD_CYCLES = 40;
 
   // The array learns that a pass is open from the start command it captures on win_clk,
   // so a lane plan starts this many edges after the pass opens.
@@ -2641,6 +2793,18 @@ module hze_tb;
     if (fine_hist[zone][index] != count)
       fail($sformatf("stimulus plan: fine bin %0d of zone %0d holds %0d timestamps, the test needs %0d",
                      index, zone, fine_hist[zone][index], count));
+  endfunction
+
+  function automatic void report_trace(string name, int errors_before);
+    if (errors == errors_before)
+      note($sformatf("%s: passed", name));
+    else
+      note($sformatf("%s: failed (%0d errors)", name, errors - errors_before));
+  endfunction
+
+  function automatic void expect_zone_words(string name, int zone);
+    if (zone_mismatch[zone])
+      fail($sformatf("%s: the raw words of zone %0d do not hold the expected counts", name, zone));
   endfunction
 
   // all four lanes of a quadrant at full rate on one bank: zones 16k + 4l at coarse bin 2k go to bank k
@@ -2662,30 +2826,125 @@ module hze_tb;
       if (lost_read[4 * quadrant + lane] > high)
         high = lost_read[4 * quadrant + lane];
     end
-    note($sformatf("quadrant %0d after %0d bank bursts: LOST %0d %0d %0d %0d", quadrant, bursts, lost_read[4 * quadrant],
-                   lost_read[4 * quadrant + 1], lost_read[4 * quadrant + 2], lost_read[4 * quadrant + 3]));
+    note($sformatf("lane_fixed_priority: quadrant %0d after %0d bank bursts, LOST %0d %0d %0d %0d", quadrant, bursts,
+                   lost_read[4 * quadrant], lost_read[4 * quadrant + 1], lost_read[4 * quadrant + 2], lost_read[4 * quadrant + 3]));
     if (low == 0)
       fail($sformatf("stimulus plan: a lane of quadrant %0d lost nothing in the bank bursts", quadrant));
     if (high - low > bursts * (LANE_FIFO_DEPTH + 4))
-      fail($sformatf("LOST of the lanes of quadrant %0d spread from %0d to %0d after %0d bursts on one bank each",
+      fail($sformatf("lane_fixed_priority: LOST of the lanes of quadrant %0d spread from %0d to %0d after %0d bursts on one bank each",
                      quadrant, low, high, bursts));
   endfunction
 
-  // the four lanes on bank 0 for BURST_CYCLES cycles, read between the passes
-  task automatic check_bank_burst(int quadrant);
+  // lane_fixed_priority: the four lanes on bank 0 for BURST_CYCLES cycles, read between the passes.
+  // Each LOST count must be the lane model's, which grants round-robin, and no lane may
+  // fall behind the others by more than one burst allows.
+  task automatic check_lane_fixed_priority(int quadrant);
     int unsigned data;
     longint lost_sum;
+    int errors_before;
+    errors_before = errors;
     lost_sum = 0;
     for (int lane = 0; lane < 4 + loop_end_offset; lane++) begin
       reg_read(lost_address(quadrant, lane), data);
       lost_read[4 * quadrant + lane] = data;
       lost_sum += data;
+      if (longint'(data) != model_lost[4 * quadrant + lane])
+        fail($sformatf("lane_fixed_priority: LOST[%0d] of quadrant %0d is %0d, the round-robin lane model gives %0d",
+                       lane, quadrant, data, model_lost[4 * quadrant + lane]));
     end
     reg_read(binned_address(quadrant), data);
     if (longint'(data) + lost_sum != 4 * BURST_CYCLES)
-      fail($sformatf("quadrant %0d: BINNED %0d + LOST %0d after the bank 0 burst, expected %0d", quadrant, data, lost_sum,
-                     4 * BURST_CYCLES));
+      fail($sformatf("lane_fixed_priority: quadrant %0d BINNED %0d + LOST %0d after the bank 0 burst, expected %0d",
+                     quadrant, data, lost_sum, 4 * BURST_CYCLES));
     check_fair_loss(quadrant, 1);
+    report_trace($sformatf("lane_fixed_priority (quadrant %0d, four lanes on bank 0 for %0d cycles)", quadrant, BURST_CYCLES),
+                 errors_before);
+  endtask
+
+  // bank_one_entry_history: words 0, 1 and 0 of bank 0 on consecutive edges of one lane. The
+  // third read is dropped against the first write, so its count must come from the older
+  // history entry. Zone 0 of quadrant 0 takes fine bins 0, 8 and 0, zone 0 of quadrant 1
+  // fine bins 0, 8 and 1.
+  function automatic void plan_bank_one_entry_history(int quadrant, int third_bin);
+    for (int index = 0; index < 3; index++)
+      plan_fine(64 * quadrant, index == 0 ? 0 : index == 1 ? 8 : third_bin, 1, 4 * quadrant);
+  endfunction
+
+  function automatic void check_bank_one_entry_history();
+    int errors_before;
+    errors_before = errors;
+    expect_fine(0, 0, 2);
+    expect_fine(0, 8, 1);
+    expect_fine(64, 0, 1);
+    expect_fine(64, 8, 1);
+    expect_fine(64, 1, 1);
+    expect_zone_words("bank_one_entry_history", 0);
+    expect_zone_words("bank_one_entry_history", 64);
+    report_trace("bank_one_entry_history (fine bins 0, 8, 0 and 0, 8, 1 on consecutive edges)", errors_before);
+  endfunction
+
+  // lane_head_not_stalled: lanes 0 and 1 both start on word 0 of bank 0, with their next
+  // timestamps for banks 1 and 2 right behind, so whichever lane loses holds its head
+  // while a new timestamp arrives.
+  function automatic void plan_lane_head_not_stalled(int quadrant, int first_lane);
+    int zone;
+    zone = 64 * quadrant;
+    for (int index = 0; index < 6; index += 2) begin
+      plan_fine(zone, index, 1, 4 * quadrant + first_lane);
+      plan_fine(zone, index == 0 ? 0 : index + 1, 1, 4 * quadrant + first_lane + 1);
+    end
+  endfunction
+
+  // The same with an empty head: lane 3 first moves the pointer of bank 1 to lane 0, then
+  // loses bank 1 to lane 2 with nothing behind it, and a timestamp arrives in that stall
+  // cycle. It must go into the head, not the FIFO. Both lanes then flood bank 1, so the
+  // lane whose FIFO holds one entry too many loses one more than the lane model.
+  function automatic void plan_empty_head_stall(int quadrant);
+    int first;
+    first = 4 * quadrant;
+    plan_align(first, first + 3);
+    plan_coarse(64 * quadrant + 28, 2, 1, first + 3);
+    plan_idle(first + 3, 12);
+    plan_align(first, first + 3);
+    plan_coarse(64 * quadrant + 24, 2, FLOOD_CYCLES, first + 2);
+    plan_coarse(64 * quadrant + 28, 2, 1, first + 3);
+    plan_idle(first + 3, 2);
+    plan_coarse(64 * quadrant + 28, 2, FLOOD_CYCLES - 2, first + 3);
+  endfunction
+
+  task automatic check_empty_head_stall(int first, int last);
+    int unsigned data;
+    int errors_before;
+    errors_before = errors;
+    for (int q = first; q <= last; q++) begin
+      for (int lane = 2; lane < 4; lane++) begin
+        reg_read(lost_address(q, lane), data);
+        lost_read[4 * q + lane] = data;
+        if (data == 0)
+          fail($sformatf("stimulus plan: lane %0d of quadrant %0d lost nothing in the bank 1 flood", lane, q));
+        if (longint'(data) != model_lost[4 * q + lane])
+          fail($sformatf("lane_head_not_stalled: LOST[%0d] of quadrant %0d is %0d after a stall with an empty head, the lane model gives %0d",
+                         lane, q, data, model_lost[4 * q + lane]));
+      end
+      note($sformatf("lane_head_not_stalled: quadrant %0d, empty head at the stall, LOST[2] %0d and LOST[3] %0d", q,
+                     lost_read[4 * q + 2], lost_read[4 * q + 3]));
+    end
+    report_trace($sformatf("lane_head_not_stalled (empty head at the stall, quadrants %0d to %0d)", first, last), errors_before);
+  endtask
+
+  task automatic check_lane_head_not_stalled();
+    int errors_before;
+    errors_before = errors;
+    for (int zone = 128; zone < 256; zone += 64) begin
+      expect_fine(zone, 0, 2);
+      for (int index = 2; index < 6; index++)
+        expect_fine(zone, index, 1);
+      expect_zone_words("lane_head_not_stalled", zone);
+    end
+    reg_check(binned_address(2), 6);
+    reg_check(lost_address(2, 0), 0);
+    reg_check(lost_address(2, 1), 0);
+    report_trace("lane_head_not_stalled (a held head while a timestamp arrives)", errors_before);
   endtask
 
   task automatic run_hazards();
@@ -2697,19 +2956,24 @@ module hze_tb;
     // Frame 1. Zone 0 of every quadrant gets fine segment 0 of one granule at fstart 0
     // and fshift 0, so fine bins 0 and 1 are word 0 of bank 0 and bins 8 and 9 word 1.
     // Quadrants 0 and 1 leave a count in the forwarding history at the end of the coarse
-    // pass (word 0 as the youngest, then as the older entry), quadrants 2 and 3 put
-    // their lanes on one bank and then update one word two cycles apart.
+    // pass (word 0 as the youngest, then as the older entry) and end it with the empty
+    // head stall on bank 1. Quadrants 2 and 3 put their lanes on one bank and then update
+    // one word two cycles apart.
+    note("lane_fixed_priority: quadrant 2 on bank 0, quadrant 3 on each bank in turn");
+    note("lane_head_not_stalled: quadrants 0 and 1 stall lane 3 with an empty head");
     clear_plan();
     plan_coarse(0, 0, 5, 0);
     plan_coarse(64, 0, 5, 4);
     plan_coarse(64, 8, 1, 4);
+    for (int q = 0; q < 2; q++)
+      plan_empty_head_stall(q);
     for (int bank = 0; bank < 4 + loop_end_offset; bank++) begin
       if (bank == 0)
         plan_bank_burst(2, 0);
       plan_bank_burst(3, bank);
     end
-    lossy_quadrant[2] = 1;
-    lossy_quadrant[3] = 1;
+    for (int q = 0; q < 4 + loop_end_offset; q++)
+      lossy_quadrant[q] = 1;
     set_pass_lengths(plan_length() + 8, 700);
     traffic = TRAFFIC_QUEUE;
     lane_paced = 1;
@@ -2731,7 +2995,7 @@ module hze_tb;
     for (int q = 0; q < 4 + loop_end_offset; q++)
       plan_time(64 * q + 63, 4000, 2, 4 * q + 3);
     wait_edges(100);
-    check_bank_burst(2);
+    check_lane_fixed_priority(2);
     wait_state(ARRAY_RESULTS, 40000);
     expect_fine(0, 0, 1);
     expect_fine(0, 1, 1);
@@ -2744,87 +3008,79 @@ module hze_tb;
     check_idle_status();
     check_counters();
     check_fair_loss(3, 4);
+    check_empty_head_stall(0, 1);
 
     // every counter holds a count; cleared here, frame 2 finds them at 0
     for (int q = 0; q < 4 + loop_end_offset; q++) begin
-      if (q >= 2) begin
-        for (int lane = 0; lane < 4 + loop_end_offset; lane++)
-          reg_write(lost_address(q, lane), 32'hFFFF_FFFF);
-        for (int lane = 4 * q; lane < 4 * q + 4; lane++)
-          offered[lane] = 0;
-      end
+      for (int lane = 0; lane < 4 + loop_end_offset; lane++)
+        reg_write(lost_address(q, lane), 32'hFFFF_FFFF);
+      for (int lane = 4 * q; lane < 4 * q + 4; lane++)
+        offered[lane] = 0;
       reg_write(out_of_window_address(q), 0);
       reg_write(binned_address(q), 1);
       lossy_quadrant[q] = 0;
     end
+    for (int zone = 0; zone < 256 + loop_end_offset; zone++)
+      zone_mismatch[zone] = 0;
 
     // Frame 2. Quadrant 0 runs its lanes on each bank in turn and ends the pass with one
     // lane held behind another on bank 0, so that a timestamp for bank 3 is still queued
     // behind out-of-window ones when bank 0 falls idle; the allocation must still count it.
-    // Quadrant 1 repeats the bank 0 burst. In the fine pass, quadrants 0 and 1 update words
-    // 0, 1, 0 and words 0, 1, 0 with the other half on consecutive cycles, and quadrants 2
-    // and 3 start two lanes on one word with their next timestamps queued behind.
+    // Quadrant 1 repeats the bank 0 burst, quadrants 2 and 3 the empty head stall. In the
+    // fine pass, quadrants 0 and 1 run bank_one_entry_history and quadrants 2 and 3
+    // lane_head_not_stalled.
+    note("lane_fixed_priority: quadrant 0 on each bank in turn, quadrant 1 on bank 0");
+    note("lane_head_not_stalled: quadrants 2 and 3 stall lane 3 with an empty head");
     clear_plan();
     for (int bank = 0; bank < 4 + loop_end_offset; bank++)
       plan_bank_burst(0, bank);
     plan_bank_burst(1, 0);
     plan_coarse(128, 0, 5, 8);
     plan_coarse(192, 0, 5, 12);
+    for (int q = 2; q < 4 + loop_end_offset; q++)
+      plan_empty_head_stall(q);
     plan_idle(0, 60);
     plan_align(0, 3);
     plan_coarse(4, 0, 4, 1);
     plan_coarse(0, 0, 6, 0);
     plan_time(0, 9000, 8, 0);
     plan_coarse(62, 10, 1, 0);
-    lossy_quadrant[0] = 1;
-    lossy_quadrant[1] = 1;
-    set_pass_lengths(plan_length() + PLAN_START_DELAY, 1300);
+    for (int q = 0; q < 4 + loop_end_offset; q++)
+      lossy_quadrant[q] = 1;
+    set_pass_lengths(plan_length() + PLAN_START_DELAY, 3000);
     start_frame(1);
     wait_state(ARRAY_ALLOCATE, 20000);
     clear_plan();
     for (int lane = 0; lane < 16 + loop_end_offset; lane++)
-      plan_idle(lane, 500);
-    plan_fine(0, 0, 1, 0);
-    plan_fine(0, 8, 1, 0);
-    plan_fine(0, 0, 1, 0);
+      plan_idle(lane, 2200);
+    note("bank_one_entry_history: quadrant 0 fine bins 0, 8, 0 and quadrant 1 fine bins 0, 8, 1 on lane 0");
+    plan_bank_one_entry_history(0, 0);
     plan_idle(1, 20);
     plan_fine(4, 1, 600, 1);
-    plan_fine(64, 0, 1, 4);
-    plan_fine(64, 8, 1, 4);
-    plan_fine(64, 1, 1, 4);
-    plan_fine(128, 0, 1, 8);
-    plan_fine(128, 2, 1, 8);
-    plan_fine(128, 4, 1, 8);
-    plan_fine(128, 0, 1, 9);
-    plan_fine(128, 3, 1, 9);
-    plan_fine(128, 5, 1, 9);
-    plan_fine(192, 0, 1, 14);
-    plan_fine(192, 2, 1, 14);
-    plan_fine(192, 4, 1, 14);
-    plan_fine(192, 0, 1, 15);
-    plan_fine(192, 3, 1, 15);
-    plan_fine(192, 5, 1, 15);
+    plan_bank_one_entry_history(1, 1);
+    note("lane_head_not_stalled: lanes 0 and 1 of quadrant 2, lanes 2 and 3 of quadrant 3 on word 0 of bank 0");
+    plan_lane_head_not_stalled(2, 0);
+    plan_lane_head_not_stalled(3, 2);
     wait_edges(100);
-    check_bank_burst(1);
+    check_lane_fixed_priority(1);
+    check_empty_head_stall(2, 2);
+
+    // quadrant 2 counts only its fine pass
+    reg_write(lost_address(2, 2), 0);
+    reg_write(lost_address(2, 3), 0);
     reg_write(binned_address(2), 0);
+    lossy_quadrant[2] = 0;
     wait_state(ARRAY_RESULTS, 40000);
-    expect_fine(0, 0, 2);
-    expect_fine(0, 8, 1);
     expect_fine(4, 1, 600);
-    expect_fine(64, 0, 1);
-    expect_fine(64, 8, 1);
-    expect_fine(64, 1, 1);
-    for (int zone = 128; zone < 256; zone += 64) begin
-      expect_fine(zone, 0, 2);
-      for (int index = 2; index < 6; index++)
-        expect_fine(zone, index, 1);
-    end
     if (exp_binned[2] != 6)
       fail($sformatf("stimulus plan: quadrant 2 should bin 6 timestamps in the fine pass, not %0d", exp_binned[2]));
     wait_frames(frames_wanted, 200000);
     check_idle_status();
     check_counters();
     check_fair_loss(0, 4);
+    check_bank_one_entry_history();
+    check_lane_head_not_stalled();
+    check_empty_head_stall(3, 3);
     for (int q = 0; q < 2; q++) begin
       for (int lane = 0; lane < 4 + loop_end_offset; lane++) begin
         reg_write(lost_address(q, lane), 0);

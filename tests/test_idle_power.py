@@ -1,4 +1,4 @@
-"""The idle-power report counts gated flops exactly and fails on a bad netlist or an idle window with open gates."""
+"""The idle-power report counts gated flops exactly and fails on a bad or pre-tree netlist or an idle window with open gates."""
 import pathlib
 import subprocess
 import sys
@@ -41,6 +41,25 @@ class GatingCount(unittest.TestCase):
                                      "--gating-only", "--out", folder], capture_output=True, text=True)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("can't compute: instance u_clk_buf in small_quad is of cell clock_buffer", result.stdout)
+
+    def test_netlist_before_clock_tree_synthesis_fails(self):
+        result = report("gating_no_tree.v", "--gating-only")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertRegex(result.stdout, r"small_top\s+40\s+40\s+100\.0%\s+0")
+        self.assertIn("can't compute: u_root_gate clocks 40 flops directly, more than 32, so the netlists are "
+                      "from before clock tree synthesis", result.stdout)
+
+    def test_report_names_its_inputs(self):
+        result = report("gating_good.v", "--gating-only")
+        self.assertIn(f"  netlist {CASES / 'gating_good.v'}", result.stdout)
+        self.assertIn(f"  constraints {CASES / 'small.sdc'}", result.stdout)
+        self.assertIn("(typical corner, 1.20 V, 25 C)", result.stdout)
+        self.assertIn("most flops on one clock driver: 6 (u_root_gate)", result.stdout)
+
+    def test_missing_netlist_fails(self):
+        result = report("no_such_netlist.v", "--gating-only")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn(f"can't compute: input missing: {CASES / 'no_such_netlist.v'}", result.stdout)
 
 
 class IdlePower(unittest.TestCase):

@@ -49,6 +49,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export DIE_AREA = 0 0 2035.68 1020.60
 export CORE_AREA = 4.8 3.78 2030.88 1016.82
 export REMOVE_ABC_BUFFERS = 1
+# Routed wire ran past the placement estimate on the descriptor select nets
+# and a bank's read data (slew 8% and load 20% over in q-eco-2), so repair
+# aims below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 25
 export MAKE_TRACKS = $(QUADRANT_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(QUADRANT_DIR)/setup.tcl
 export POST_FLOORPLAN_TCL = $(QUADRANT_DIR)/floorplan.tcl

@@ -3,7 +3,10 @@ source $::env(FUNC_SDC_FILE)
 
 # Repair skips nets that case analysis holds, which would leave scan_en and
 # test_mode with their raw fanout of thousands of scan and gate pins. Left
-# free, their trees are built, the shift paths get hold repair, and the
-# whole clk_tdc period is ample for controls that shift mode times at 40 ns.
+# free, their trees are built and the shift paths get hold repair. Like every
+# other port they count from the mean arrival at the registers, so that hold
+# repair after the tree sees what sign-off times.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_tdc -max 0.0 [get_ports {scan_en test_mode}]
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk_tdc] -max 0.0 $test_controls
+set_input_delay {*}[at_mean_arrival clk_tdc] -min 0.0 $test_controls

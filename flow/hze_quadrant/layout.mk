@@ -1,9 +1,12 @@
 # hze_quadrant on ORFS, settings from the clock tree on
 
 # clock tree
-# Liberty's fanout limit of 8 holds on the tree too.
+# Liberty's fanout limit of 8 holds on the tree too. At 100 um between
+# buffers the repeaters, not the sinks, set the depth (11 to 12 levels of
+# sg13g2_buf_16 to the registers, 2.2 ns); at 300 um the register tree has
+# 5 to 6.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(QUADRANT_DIR)/clock_pre.tcl
 # Port budgets follow the tree, so timing is repaired in the hook once the
 # SDC has been read again.

@@ -5,14 +5,13 @@ source [file join [file dirname [info script]] cells.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
-set buffer [$db findMaster sg13g2_buf_8]
 set row_height 3.78
 
-# A fixed clock buffer at x, y (um) that takes over the loads on load_net
-# from its new output net
+# A fixed clock buffer at x, y (um) driven by input_net, with a new output
+# net
 proc clock_buffer {name x y input_net} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   place_cell $inst $x $y
   [$inst findITerm A] connect $input_net
   # A net named as its driver reads as that cell's pin in a SPEF node name.
@@ -36,7 +35,9 @@ proc clock_chain {prefix x1 x2 y stages net} {
 # The H-tree root sits at the mean x of the quadrant clock pins, so the two
 # halves are mirror images. The trunk and the hub-to-fork branches stand in
 # the middle row of the strip, and the fork-to-gate branches two rows lower,
-# where they would otherwise overlap. Stages are about 700 um apart.
+# where they would otherwise overlap. The global router keeps clock nets on
+# Metal4 and Metal5, whose resistance is a quarter of the default estimate's,
+# so sg13g2_buf_16 stages stand CLOCK_SPACING um apart.
 set quadrants [lsort -dictionary [lmap inst [macro_insts] {$inst getName}]]
 set gates {}
 set pins_x {}
@@ -52,7 +53,7 @@ set quadrant_top [expr {[[[$block findInst [lindex $quadrants 0]] getBBox] yMax]
 set strip_south [expr {$quadrant_top + 2 * $row_height}]
 set north [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set middle [expr {$strip_south + int(($north - $strip_south) / $row_height / 2) * $row_height}]
-set spacing 700.0
+set spacing $::env(CLOCK_SPACING)
 
 # loads of the mux output
 set mux [$block findInst u_hub/u_tdc_mux/u_cell]
@@ -66,12 +67,16 @@ foreach iterm [$root_net getITerms] {
 }
 
 # trunk from the test clock mux at the west end to the hub
-set mux_x [expr {[lindex [$mux getLocation] 0] / double($dbu)}]
-set stages [expr {int(round(($hub - $mux_x) / $spacing)) - 1}]
-set trunk [clock_chain clock_trunk $mux_x $hub $middle $stages $root_net]
+# The mux drives one buffer beside it, not the trunk's wire.
+lassign [$mux getLocation] mux_x mux_y
+set mux_x [expr {$mux_x / double($dbu)}]
+set trunk_root [clock_buffer clock_trunk_root [expr {$mux_x + 8.0}] $middle $root_net]
+set stages [expr {max(0, int(round(($hub - $mux_x) / $spacing)) - 1)}]
+set trunk [clock_chain clock_trunk $mux_x $hub $middle $stages $trunk_root]
 set tree_root [clock_buffer clock_tree_root $hub $middle $trunk]
 utl::info FLW 970 [format "clk_tdc trunk: %d buffers over %.0f um to the hub at x = %.2f um" \
-  [expr {$stages + 1}] [expr {$hub - $mux_x}] $hub]
+  [expr {$stages + 2}] [expr {$hub - $mux_x}] $hub]
+set trunk_stages [expr {$stages + 2}]
 
 # H-tree
 # The hub splits west and east to the forks between quadrants 0 and 1 and
@@ -90,33 +95,102 @@ foreach q {0 1 2 3} fork [list $west_fork $west_fork $east_fork $east_fork] \
   set leaf [clock_chain clock_tree_leaf$q $fork $gate_x [expr {$middle - 2 * $row_height}] $leaf_stages $start]
   [$gate findITerm CLK] connect $leaf
 }
+set tree_stages [expr {$stages + 1 + $leaf_stages}]
 utl::info FLW 971 [format "H-tree: %d buffers to each fork, %d from each fork to its root gate" \
   [expr {$stages + 1}] $leaf_stages]
 
+# root gate outputs
+# The weak gate drives two buffers beside it: one for the quadrant's clock
+# pin alone, and a chain of QUADRANT_TAP_STAGES for the top's own flops on
+# that quadrant's clock, which stands in for the quadrant's own insertion
+# so that they land with the quadrant's registers.
+set quadrant_tap_stages $::env(QUADRANT_TAP_STAGES)
+set quadrant_taps {}
+foreach q {0 1 2 3} name $quadrants {
+  set gate [lindex $gates $q]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_x [expr {$gate_x / double($dbu)}]
+  set gate_y [expr {$gate_y / double($dbu)}]
+  set flops {}
+  set pin [[$block findInst $name] findITerm clk]
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $pin} {
+      lappend flops $iterm
+      $iterm disconnect
+    }
+  }
+  $pin disconnect
+  $pin connect [clock_buffer clock_quadrant_pin$q [expr {$gate_x + 9.0}] $gate_y $gate_net]
+  set tap [clock_chain clock_quadrant_tap$q [expr {$gate_x + 8.0}] \
+    [expr {$gate_x + 8.0 + 12.0 * ($quadrant_tap_stages + 1)}] [expr {$gate_y + $row_height}] \
+    $quadrant_tap_stages $gate_net]
+  foreach iterm $flops {
+    $iterm connect $tap
+  }
+  lappend quadrant_taps $tap
+  utl::info FLW 974 "quadrant $q: clock pin on its own buffer, [llength $flops] top pins behind $quadrant_tap_stages buffers"
+}
+
 # hub tap
 # The top's own clk_tdc loads hang from a tap at the hub behind as many
-# buffers as an H-tree path has, so that they see about the insertion of a
-# root gate's input. TAP_EXTRA_STAGES adds buffers for the wire delay of the
-# H-tree, which the short tap chain lacks.
+# buffers as the path from the hub through the H-tree, a root gate and a
+# quadrant tap has, so that they land with the quadrants' registers.
+# TAP_EXTRA_STAGES adds buffers for the wire delay of the H-tree, which the
+# short tap chain lacks.
 set gate_pins [lmap gate $gates {$gate findITerm CLK}]
-set tap_stages [expr {$stages + 1 + $leaf_stages + $::env(TAP_EXTRA_STAGES)}]
-set tap [clock_chain clock_hub_tap [expr {$hub + 5.0}] [expr {$hub + 5.0 + 12.0 * $tap_stages}] \
-  [expr {$middle + $row_height}] $tap_stages $tree_root]
+set tap_stages [expr {$tree_stages + 1 + $quadrant_tap_stages + $::env(TAP_EXTRA_STAGES)}]
+# The divided-clock gates take their clock DIVIDED_EARLY_STAGES buffers
+# before the tap's end, for the gate and the packer's deeper tree.
+set late_stages $::env(DIVIDED_EARLY_STAGES)
+set early_stages [expr {$tap_stages - $late_stages}]
+set tap_x [expr {$hub + 5.0}]
+set tap_y [expr {$middle + $row_height}]
+set divided_tap [clock_chain clock_hub_tap $tap_x [expr {$tap_x + 12.0 * ($early_stages + 1)}] \
+  $tap_y $early_stages $tree_root]
+set tap_x [expr {$tap_x + 12.0 * $early_stages}]
+set tap [clock_chain clock_hub_tap_late $tap_x [expr {$tap_x + 12.0 * ($late_stages + 1)}] \
+  $tap_y $late_stages $divided_tap]
+set divided_pins [lmap name {u_hub/u_rd_gate/u_cell u_hub/u_arr_gate/u_cell} {
+  [$block findInst $name] findITerm CLK
+}]
 foreach iterm $loads {
-  if {$iterm ni $gate_pins} {
+  if {$iterm in $divided_pins} {
+    $iterm connect $divided_tap
+  } elseif {$iterm ni $gate_pins} {
     $iterm connect $tap
   }
 }
-utl::info FLW 972 "hub tap: $tap_stages buffers, [llength [$tap getITerms]] pins"
+utl::info FLW 972 "hub tap: $tap_stages buffers, [llength [$tap getITerms]] pins, divided clock gates after $early_stages"
 
 # The tree builder works only on the nets below the structure: the hub tap,
 # each clock gate's output and the clk_ring root. Its settings are repeated
 # here, because CTS_ARGS replaces them. The net names go as one plain string,
 # since the builder does not read braces around escaped names.
-set ring_root [[[$block findInst u_hub/u_ring_mux/u_cell] findITerm X] getNet]
+# ring test clock
+# In shift mode the ring node shifts on scan_clk through its own mux at the
+# west end. A chain as long as the path from the trunk's start to the
+# quadrants' registers brings it level with the rest of the chain.
+set ring_mux [$block findInst u_hub/u_ring_mux/u_cell]
+set ring_test [$ring_mux findITerm A1]
+set scan_clk [$ring_test getNet]
+$ring_test disconnect
+lassign [$ring_mux getLocation] ring_x ring_y
+set ring_x [expr {$ring_x / double($dbu)}]
+set ring_y [expr {$ring_y / double($dbu)}]
+set ring_stages [expr {$trunk_stages + $tap_stages + $::env(RING_EXTRA_STAGES)}]
+set ring_chain [clock_chain clock_ring_test [expr {$ring_x + 8.0}] \
+  [expr {$ring_x + 8.0 + 12.0 * ($ring_stages + 1)}] [expr {$ring_y + $row_height}] $ring_stages $scan_clk]
+$ring_test connect $ring_chain
+utl::info FLW 975 "ring test clock: $ring_stages buffers from scan_clk"
+
+set ring_root [[$ring_mux findITerm X] getNet]
 set tap_nets [list [$tap getName] [$ring_root getName]]
+foreach net $quadrant_taps {
+  lappend tap_nets [$net getName]
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni $gates} {
     lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }

@@ -48,6 +48,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export DIE_AREA = 0 0 8241.60 1217.16
 export CORE_AREA = 4.80 3.78 8236.80 1213.38
 export REMOVE_ABC_BUFFERS = 1
+# Repair aims below the slew and load limits, since the strip's long nets
+# route longer than their placement estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 25
 export MAKE_TRACKS = $(TOP_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/setup.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
@@ -76,13 +80,19 @@ export SKIP_REPORT_METRICS = 1
 # Liberty allows a fanout of 8 on every net, clock nets included.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
-# Buffers added to the hub tap for the H-tree's wire delay. Delaying the
-# top's registers by the quadrant's own insertion (28 more stages, about
-# 2 ns) left global-route hold repair crawling at -4.1 ns on scan hops between
-# domains, so the tap stays level with the root gates for now.
-export TAP_EXTRA_STAGES = 0
+# Trunk and H-tree stages on Metal4 and Metal5 (um apart)
+export CLOCK_SPACING = 1400
+# Buffers that stand in for a quadrant's own insertion, behind each root
+# gate for the top's flops on that quadrant's clock
+export QUADRANT_TAP_STAGES = 14
+# Buffers added to the hub tap for the H-tree's wire and the root gate, and
+# to the ring's test clock for the trunk's wire
+export TAP_EXTRA_STAGES = 5
+export RING_EXTRA_STAGES = 5
+# The divided-clock gates tap the hub chain this many buffers early.
+export DIVIDED_EARLY_STAGES = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -91,6 +101,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
 # Global routing goes on with a few overflowing cells, which detailed
 # routing then resolves, so that a run always reaches a routed database.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

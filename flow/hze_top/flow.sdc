@@ -11,6 +11,12 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival clk_tdc] -max 0.0 $test_controls
 set_input_delay {*}[at_mean_arrival clk_tdc] -min 0.0 $test_controls
 
+# test_mode is set before a test and held through it, and sign-off holds it
+# by case analysis in both modes. Timed here, its paths into the quadrants'
+# gate enables, which are clocked a whole quadrant tree earlier than the
+# registers, kept setup repair busy for nothing.
+set_false_path -setup -from [get_ports test_mode]
+
 # The forwarded clock's own path gets the budget of any other output, so
 # that repair keeps its register near the pin and its edge sharp.
 set_output_delay -clock clk_tdc -max 3.75 [get_ports win_clk]

@@ -3,6 +3,7 @@
 # is known only now, so the constraints are read again before the repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

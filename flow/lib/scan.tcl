@@ -77,55 +77,84 @@ proc scan_order {flops lanes} {
   return $order
 }
 
+# Splits flops into equal strips from west to east, one for each chain
+proc scan_strips {flops chains} {
+  set located {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend located [list $x $inst]
+  }
+  set located [lsort -integer -index 0 $located]
+  set total [llength $located]
+  set strips {}
+  for {set k 0} {$k < $chains} {incr k} {
+    set first [expr {$k * $total / $chains}]
+    set last [expr {($k + 1) * $total / $chains - 1}]
+    lappend strips [lmap entry [lrange $located $first $last] {lindex $entry 1}]
+  }
+  return $strips
+}
+
+# Orders one strip in lanes no wider than lane_width um. A segment must not
+# end on a synchronizer's first stage, whose output may go only to its second
+# stage, so the last flop that is none moves to the end.
+proc scan_segment {strip lane_width} {
+  if {[llength $strip] == 0} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x_west [lindex [[lindex $strip 0] getLocation] 0]
+  set x_east [lindex [[lindex $strip end] getLocation] 0]
+  set lanes [expr {2 * max(1, round(($x_east - $x_west) / double($dbu) / $lane_width / 2))}]
+  set chain [scan_order $strip $lanes]
+  if {[string match *first_stage* [[lindex $chain end] getName]]} {
+    for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+      if {![string match *first_stage* [[lindex $chain $i] getName]]} {
+        set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+        break
+      }
+    }
+  }
+  return $chain
+}
+
+# Feeds each flop's SCD from the net before it and returns the last Q net
+proc scan_link {chain previous} {
+  foreach inst $chain {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  return $previous
+}
+
+# Hangs scan_out[k] on a net in place of the RTL's tie
+proc scan_drive_port {k net} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$k\]"]
+  set tied [$port getNet]
+  $port disconnect
+  set loads [$tied getITerms]
+  if {[llength $loads] == 1 && [llength [$tied getBTerms]] == 0} {
+    set driver [[lindex $loads 0] getInst]
+    if {[[$driver getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tied
+    }
+  }
+  $port connect $net
+}
+
 # Links the scan flops into equal chains from scan_in[k] to scan_out[k].
 # The lane width sets how far a shift path may run sideways.
 proc scan_stitch {chains {lane_width 20.0}} {
   set block [ord::get_db_block]
-  set flops {}
-  foreach inst [scan_flops] {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $inst]
-  }
-  set flops [lsort -integer -index 0 $flops]
-  set total [llength $flops]
-  set dbu [$block getDbUnitsPerMicron]
+  set strips [scan_strips [scan_flops] $chains]
   for {set k 0} {$k < $chains} {incr k} {
-    set first [expr {$k * $total / $chains}]
-    set last [expr {($k + 1) * $total / $chains - 1}]
-    set strip [lmap entry [lrange $flops $first $last] {lindex $entry 1}]
-    lassign [[lindex $strip 0] getLocation] x_west
-    lassign [[lindex $strip end] getLocation] x_east
-    set lanes [expr {2 * max(1, round(($x_east - $x_west) / double($dbu) / $lane_width / 2))}]
-    set chain [scan_order $strip $lanes]
-
-    # A chain must not end on a synchronizer's first stage, whose output may
-    # then go only to its second stage.
-    if {[string match *first_stage* [[lindex $chain end] getName]]} {
-      set chain [linsert [lrange $chain 0 end-2] end [lindex $chain end] [lindex $chain end-1]]
-    }
-
-    set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
-    foreach inst $chain {
-      set scd [$inst findITerm SCD]
-      $scd disconnect
-      $scd connect $previous
-      set previous [[$inst findITerm Q] getNet]
-    }
-
-    # The RTL ties each scan output low. Drop the tie and hang the port on
-    # the chain's last Q.
-    set port [$block findBTerm "scan_out\[$k\]"]
-    set tied [$port getNet]
-    $port disconnect
-    set loads [$tied getITerms]
-    if {[llength $loads] == 1 && [llength [$tied getBTerms]] == 0} {
-      set driver [[lindex $loads 0] getInst]
-      if {[[$driver getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $tied
-      }
-    }
-    $port connect $previous
-    utl::info FLW 911 "scan chain $k: [llength $chain] flops in $lanes lanes"
+    set chain [scan_segment [lindex $strips $k] $lane_width]
+    set scan_in [[$block findBTerm "scan_in\[$k\]"] getNet]
+    scan_drive_port $k [scan_link $chain $scan_in]
+    utl::info FLW 911 "scan chain $k: [llength $chain] flops"
   }
 }

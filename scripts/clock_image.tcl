@@ -1,0 +1,12 @@
+# Picture of a routed level's clock nets: trunk, H-tree, taps and trees
+read_db $::env(REPORT_ODB)
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Clock" visible true
+
+set die [[ord::get_db_block] getDieArea]
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+  -width $::env(REPORT_WIDTH) $::env(REPORT_IMAGE)
+exit
