@@ -175,6 +175,92 @@ reset rules.
        7,000 cells, not enough to reach 7.35 mm.
      - runs q-synth, q-place-5, the top layout
 
+Findings of the first full pass
+-------------------------------
+
+These came from reading the first full pass (runs signoff-1, top-e, flat-1,
+reports-1). Each row says what the fix is and which run shows it, or that it
+is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Both trees were set by wire repeaters. The quadrant put a buffer every
+       100 um (2.2 ns to its registers) and the top's trunk and H-tree put a
+       weak buffer every 700 um on the default wire (about 4.8 ns to the
+       quadrant pins). Flat insertion was 7.00 ns against 5.1 ns.
+     - serious
+     - The insertion budget is in the specification (section Clock
+       structure). Quadrant tree at 300 um with long leaves split, top trunk
+       of strong buffers 1,400 um apart on Metal4 and Metal5, a buffer after
+       the test clock mux and after each root gate.
+     - clock-1 at the clock tree (estimate 3.80 to 4.50 ns); open until the
+       routed and extracted flat run
+   * - C2
+     - The top's own registers and the divided-clock gates were clocked 2 to
+       3 ns ahead of the quadrants' registers (flat skew 3.28 ns, crossing
+       skew 2.103 ns).
+     - serious
+     - Taps behind the root gates and at the hub, as long as the paths they
+       stand in for, with the divided gates tapped six stages early, set at
+       both corners.
+     - clock-1 (estimate, slow and fast); flat-2 gives the old structure's
+       figures; open until routed
+   * - C3
+     - In ``shift`` the ring node shifted about 2.5 ns ahead of the rest
+       (shift hold -0.761 ns, port skew 2.56 ns).
+     - serious
+     - A chain on the ring mux's ``scan_clk`` input as long as the trunk and
+       the hub tap; ``scan_en`` stays timed.
+     - clock-1 (ring 4.16 to 4.72 ns against 4.09 to 4.79 ns at slow);
+       open until routed
+   * - C4
+     - 104 slew, 34 load and 2 fanout misses at the top, at antenna cells
+       and hold buffers.
+     - minor
+     - Repair margins of 20% on slew and 25% on load, and a second
+       electrical repair after hold repair and antennas at global route.
+     - top-f at global route; open until routed
+   * - C5
+     - Quadrant setup -0.114 ns, 9 slew and 3 load misses, 42 clock pins at
+       264 ps, 3 antenna nets in the signed-off layout.
+     - serious
+     - Long clock leaves split (3 pins over 130 ps at the clock tree), the
+       same repair margins, antenna repair in the ECO (q-eco-3).
+     - q-cts-2 and q-route-2 (+0.019 ns at global route); open until routed
+   * - C6
+     - The quadrant kept its own copy of the per-chain scan procedures, its
+       flow SDC timed ``scan_en`` without a reference pin, and its
+       parasitics and ECO reran on every call.
+     - minor
+     - The procedures live once in ``flow/lib/scan.tcl``; ``scan_en`` counts
+       from the mean arrival; the parasitics stage is keyed on its database
+       and the ECO on the SPEF without its date line.
+     - floorplan check on the placed quadrant of ``256e85e`` (8 chains of 742 and 743 flops, as before)
+   * - C7
+     - The top's DRC with the extra rules never finished.
+     - minor
+     - Run with ``patience = 4``. Two flat single-threaded parts ran over
+       2 h 13 min without ending and were stopped.
+     - drc-2 (0 markers in 7 of 9 parts); open
+   * - C8
+     - ``levels`` and ``record`` open.
+     - minor
+     - Needs the rebuilt quadrant's whole run and ``--record`` runs.
+     - open
+   * - C9
+     - The specification planned 18,000 cells a quadrant.
+     - minor
+     - The planned size is the measured one (43,777 logic cells), with the
+       8,241.60 um die (H5).
+     - specification, section Units
+
 Found sound
 -----------
 

@@ -20,7 +20,7 @@ Quadrant
 --------
 
 Four trials on the placed quadrant of signoff-1 (``d100`` is its own tree)
-and then the rebuilt quadrant (q-cts-2, commit of this record). Each trial
+and then the rebuilt quadrant (q-cts-2, ``256e85e``). Each trial
 changed ``CTS_BUF_DISTANCE``. From 300 um on, a leaf whose sinks spread over
 more than 200 um of half perimeter is split in two, each half on its own
 buffer. The first try of that split also caught the tree's inner nets and
@@ -158,7 +158,7 @@ database, so that the top no longer waits for the routed quadrant.
    * - q-route-2
      - 0 (Metal2 64%, Metal3 58%)
      - -0.882 before repair, +0.019 after
-     - 103 endpoints under repair at landing, worst -0.036 ns
+     - 103 endpoints, worst -0.036 ns when the stage was stopped
      - 58,299 nets; the router took the double-spacing rule off a few clock
        roots to clear overflow; repair_design with the new 20% slew and 25%
        load margins took about 25 minutes of the stage
@@ -175,4 +175,6 @@ are scan inputs (SCE, SCD) that sign-off times only in ``shift`` and the
 packer's paths from the ``clk_rd`` reset synchronizer. Neither level reached
 sign-off in this pass: the quadrant's global-route stage took over two hours
 (repair with the new margins, then hold repair at a few buffers a minute),
-and landing came first. The next run resumes from the saved stages.
+and it was stopped after 2 h 35 min to free the cores for the checks
+before landing. Its clock-tree stage is saved, so the next run starts at
+global route.

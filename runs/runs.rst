@@ -194,7 +194,7 @@ and are estimates.
      - 
      - 
    * - q-cts-2
-     - this record's commit
+     - ``256e85e``
      - clock tree, 300 um buffer distance, long leaves split
      - -0.43
      - -0.48
@@ -204,17 +204,17 @@ and are estimates.
      - 
      - 
    * - q-route-2
-     - this record's commit
-     - global route with repair, hold repair unfinished at landing
+     - ``256e85e``
+     - global route with repair, stopped in hold repair after 2 h 35 min
      - +0.019
      - 
-     - -0.036 (under repair)
+     - -0.036 (stopped)
      - 0
      - not run
      - 
      - 
    * - top-f
-     - this record's commit
+     - ``256e85e``
      - global route with repair, detailed routing unfinished at landing
      - -0.021
      - -0.1

@@ -17,18 +17,17 @@ register-ring node.
 pins facing south, two mirrored along the south edge, the logic band between
 them under the TopMetal1 supply straps, and every pin in the north gap.*
 
-**Status: not signed off.** Both levels are laid out to GDS and have had a
-whole `signoff` run in both modes; neither gives `SIGNOFF PASS`. `make signoff`
-ran from a clean checkout (run signoff-1): the quadrant passes every check but
-setup timing (two endpoints at -0.114 ns after its timing ECO), three antenna
-ratios that the ECO's reroute left, clock-pin slew behind weak clock gates and
-a few slew and capacitance limits. The ECO now repairs antennas (run q-eco-3),
-not yet taken into the quadrant's views and sign-off run. The top passes
-equivalence, gate simulation, crossings, LVS and the layout checks, and misses
-setup by 1.4 ns, shift hold by 0.8 ns and port skew, because its own registers
-are clocked 2 to 3 ns ahead of the quadrants' and the ring node's branch ahead
-of the rest (run top-e). Every miss stands in `signoff/pending` with its
-figure.
+**Status: not signed off.** Both levels have been laid out to GDS and had a
+whole `signoff` run in both modes (runs signoff-1 and top-e, commit `de998bc`);
+neither gave `SIGNOFF PASS`. Those layouts miss their clock targets because
+the top's registers were clocked 2 to 3 ns ahead of the quadrants'. Commit
+`256e85e` rebuilds the clock structure of both levels to one insertion
+budget. At the clock-tree stage, which gives estimates, every `clk_tdc` sink
+lies between 3.80 and 4.50 ns at the slow corner, against 2.93 to 6.40 ns on
+top-e's routed layout (runs clock-1 and flat-2). The rebuilt levels reached
+global route (q-route-2, top-f) but have not been routed to the end,
+extracted or signed off yet, so the figures of the last sign-off runs below
+still stand. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -40,26 +39,29 @@ or a failing test.
 ## Targets and results
 
 Figures are from the runs named, on the commits given in `runs/runs.rst`.
-Quadrant figures are from its whole sign-off run after the timing ECO
-(q-eco-2) unless another run is named.
+Signed-off figures are from the whole sign-off runs of the quadrant after its
+timing ECO (signoff-1, q-eco-2, `e3ad4d5`) and of the top (top-e, `de998bc`).
+Figures marked *estimate* are from the clock-tree stage of `256e85e` with
+placement parasitics (run clock-1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | -0.114 ns, 2 endpoints (-1.069 ns before the ECO) | signoff-1, q-eco-2, q-route-1 |
-| Quadrant hold, slow and fast | 0 ns | met (-0.087 ns before the ECO) | q-eco-2 |
-| Quadrant shift setup, slow | 0 ns | +15.7 ns | q-route-1 |
-| Top setup and hold, both modes and corners | 0 ns | func setup -1.404 ns at slow, func hold -0.019 ns at fast, shift hold -0.761 ns (-1.849 ns on `ring_out`) | top-e (`runs/top-3.rst`) |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | -0.114 ns, 2 endpoints; rebuilt quadrant +0.019 ns at global route (flow estimate) | signoff-1, q-route-2 |
+| Quadrant hold, slow and fast | 0 ns | met | q-eco-2 |
+| Top setup and hold, both modes and corners | 0 ns | func setup -1.404 ns at slow, func hold -0.019 ns at fast, shift hold -0.761 ns (-1.849 ns on `ring_out`); rebuilt top -0.021 ns setup at global route (flow estimate) | top-e, top-f |
 | Quadrant size | 36,000 cells, 1.5 times allowed | 43,753 logic cells | q-route-1 |
-| Quadrant starting utilization | 53% | 53.2% (62.6% routed, with the banks) | q-place-5, q-route-1 |
+| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,616 um2 and 10,031,346 um2 | q-place-5, top-e |
+| Quadrant starting utilization | 53% | 53.2% | q-place-5, floorplan check of `256e85e` |
 | Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | bench-mutants (`test=workload`) |
 | Coverage | 90% of lines and branches | top 99.42% / 99.01%, quadrant 99.78% / 99.72% | bench-mutants |
-| Skew within each domain | 0.6 ns | quadrant alone 0.41 ns; flat `clk_tdc` 3.28 ns at slow | q-eco-2, flat-1 |
-| Insertion delay | 5.1 ns | 7.00 ns at slow (`clk_tdc` into the quadrants) | flat-1 |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | 2.103 ns at slow, 0.946 ns at fast (`clk_rd` to `clk_tdc`) | flat-1 |
-| Idle standard-cell power | 15% of full load | 1.62% (placed quadrant, top without wires; estimate) | idle-power-1 (`runs/reports-1.rst`) |
-| Flops behind clock gates | 90% | 99.5% | idle-power-1 (`runs/reports-1.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 / 18, quadrant 29 / 18 | bench-mutants, after the lane model |
+| Skew within each domain | 0.6 ns | flat `clk_tdc` 3.16 ns at slow; estimate 0.70 ns | flat-2, clock-1 |
+| Insertion delay | 5.1 ns | 6.40 ns at slow; estimate 4.50 ns | flat-2, clock-1 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | `clk_tdc` to `clk_rd` 1.068 ns at slow, 0.431 ns at fast | flat-2 |
+| Idle standard-cell power | 15% of full load | 1.62% on the placed quadrant (estimate); no valid figure on final netlists | idle-power-1, idle-power-2 |
+| Flops behind clock gates | 90% | 99.5% | idle-power-1 |
 | Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.043% | signoff-1, top-d |
-| DRC and LVS | clean | quadrant clean; top LVS clean, top DRC main rules clean, 4 of 6 extra-rule parts clean, 2 unfinished at landing | signoff-1, top-e |
+| DRC and LVS | clean | quadrant clean; top LVS clean, top DRC 0 markers in 7 of 9 parts, two flat extra-rule parts unfinished after 2 h 13 min | signoff-1, top-e, drc-2 |
 | Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops, top 8 chains of 3,106 to 3,279 flops (25,047) shift cleanly | signoff-1, top-e |
 
 ## Tools
@@ -96,15 +98,17 @@ Other targets:
 | `make four-state` | no output of `hze_top` unknown after reset, in Icarus |
 | `make flat-timing`, `crossing-skew` | flat timing of both levels, and insertion, skew and crossing skew |
 | `make idle-power` | standard-cell power idle against full load, and the share of gated flops |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, clock insertion and the two reports of both levels, with a manifest, in `build/handoff` |
 | `make early` | `signoff run --early` on both levels |
 | `make model` | Murphi models of the bank pipeline and the lane arbitration |
 
-Hand-off views are built under `build/`: GDS, DEF and netlist of each level
-in `build/flow*/results`, the quadrant's LEF and Liberty in
-`build/views/hze_quadrant`, and the final netlist, SPEF of each corner and SDC
-as `signoff` writes them in `build/signoff/NAME`. `build/` holds every result
-and can be a link to a cache folder. Each flow stage reruns only when the
-contents of its inputs change.
+`make signoff` ends with `make handoff`, which collects what chip integration
+receives into `build/handoff/hze_quadrant` and `build/handoff/hze_top`, with
+`manifest.tsv` (size, SHA-256, run folder and commit of every file). It fails
+when an input is missing or a report is older than the netlists it reads.
+`doc/integration.rst` describes the block as the chip sees it. `build/` holds
+every result and can be a link to a cache folder. Each flow stage reruns only
+when the contents of its inputs change.
 
 ## Repository
 
@@ -125,34 +129,29 @@ contents of its inputs change.
 
 The main open items, each in `signoff/pending` with its figure:
 
-- Clock balance across the levels. The quadrant's tree puts its registers
-  2.2 ns behind its clock pin, and the top's own registers hang on a tap level
-  with the root gates, so flat `clk_tdc` skew is 3.28 ns and insertion reaches
-  7.00 ns at the slow corner (run flat-1). Delaying the tap by the quadrant's
-  insertion stalled hold repair on scan hops (run top-1). Both trees have to
-  meet at one target near 4 ns, which also settles the top's setup misses and
-  the crossing skew.
-- The top's scan chains run through the quadrants first and then through the
-  top's flops from late to early clock branches (run top-d, top-e). What is
-  left of shift hold is functional paths from the ring node into the hub's
-  branch, which `shift` times on `scan_clk` with the ring node's branch about
-  2.5 ns early, and the ring outputs.
-- Not run in this pass: the idle-power report on the final netlists, the
-  flat timing and crossing-skew report of top-e's layout (they wait for the
-  top's sign-off run, whose extra DRC rules had not ended at landing), and a
-  `--record` run of the top. Their pending rows still give the flat-1 and
-  idle-power-1 figures.
-- The quadrant is 43,753 logic cells against a plan of 18,000, mostly in the
-  six read ports of its descriptor table, so the top die is 8,241.60 um wide
-  against the plan's 7.35 mm (design review H5).
-- Timing views of the quadrant are written from its sign-off parasitics, so
-  `make signoff` runs the quadrant's sign-off beside its views and the top
-  flow.
-- `make signoff` ran from a clean clone of `e3ad4d5`; the top's synthesis
-  failed there on a job-server race, and after the fix the top's steps ran in
-  the same clone on `de998bc` (run signoff-1). The quadrant's scan stitching
-  still has its own copy of the per-chain procedures that the top's now
-  keeps beside its stitching, to be merged when the quadrant is next rebuilt.
-- The quadrant's flow SDC times `scan_en` without a reference pin, so its
-  tree stage repairs hold on scan-enable pins that sign-off does not time that
-  way.
+- Route, extract and sign off the rebuilt levels of `256e85e`. The
+  quadrant's global-route stage took over two hours with the new repair
+  margins (run q-route-2) and was stopped; the top reached detailed routing
+  (run top-f). Their clock-tree databases are the starting point.
+- Clock targets on the routed layout: insertion, skew within `clk_tdc` and
+  crossing skew are met only as estimates (clock-1), and the top's own trees
+  still spread 0.6 to 0.7 ns at the slow corner, so the skew estimate is
+  0.70 ns against 0.6 ns.
+- The top's DRC verdict: two extra-rule parts run flat on one thread and did
+  not end in 2 h 13 min (drc-2) nor in 2.5 h (top-c).
+- Idle power on the final netlists has no valid figure (idle-power-2): the
+  bench's only `div_sync` pulse comes in the cycle where `rst_n` falls, and
+  the hub loads its phase counter only once its reset synchronizer shows the
+  reset, so the counter and the root-gate enables stay unknown in the
+  netlist replay. The interface asks only for a pulse during each `rst_n`
+  assertion, so a pulse in the first cycles of a reset is a known weakness
+  of the frozen RTL.
+- `levels` and `record` at the top wait for the rebuilt quadrant's whole run
+  and `--record` runs of both levels.
+- Mutant survivors that no port can see (root gates held open, a counter's
+  gate enable stuck at 1, two valid bits without reset, the zero-peak
+  constant); each is listed in `runs/bench-mutants.rst` with its reason.
+- The top's hand-off views written by `make handoff` have no timing arcs on
+  `res_*`, `res_ready` and `win_*`, because `clk_rd` and `clk_arr` are made
+  inside the block, and its SDCs source the sign-off tool's `sdc.tcl`
+  (`doc/integration.rst`).
