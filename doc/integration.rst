@@ -391,7 +391,7 @@ Open items
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the
   block. Until the views carry them, the chip must time those ports from the
   block's netlist, parasitics and SDC.
-* The SDCs source the sign-off tool's helper (``/opt/signoff/sdc.tcl``) for
+* The SDCs source the sign-off tool's procedures (``/opt/signoff/sdc.tcl``) for
   the mean arrival at the port registers. The chip needs a written-out copy
   without it.
 * The TopMetal2 straps stop 4.80 um inside the die edge. Whether the chip or

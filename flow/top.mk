@@ -113,6 +113,9 @@ top-report: top-final
 	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/final_full.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -no_splash -no_settings -gui $(TOP_DIR)/image.tcl > $(TOP_OUT)/image.log 2>&1
 	python3 $(TOP_PROJECT_DIR)/scripts/png_palette.py $(TOP_OUT)/final_full.png $(TOP_BUILD_DIR)/hze_top_final.png
+	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/clock_full.png REPORT_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  $(TOP_PIN) openroad -no_splash -no_settings -gui $(TOP_PROJECT_DIR)/scripts/clock_image.tcl > $(TOP_OUT)/clock_image.log 2>&1
+	python3 $(TOP_PROJECT_DIR)/scripts/png_palette.py $(TOP_OUT)/clock_full.png $(TOP_BUILD_DIR)/hze_top_clock.png
 
 top-clean:
 	rm -rf $(TOP_BUILD_DIR)/results/ihp-sg13g2/hze_top $(TOP_BUILD_DIR)/logs/ihp-sg13g2/hze_top \

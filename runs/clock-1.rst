@@ -72,7 +72,8 @@ runs inside bank 2's pipeline (``modify_word`` to ``history_data``), launched
 at 2.02 ns and captured at 1.51 ns, with two hold buffers on it. A trial that
 added buffers at the root of the register tree, to bring the ungated
 registers to the gated ones, measured the two groups at 1.71 and 1.66 ns
-mean and added none. The spread is inside the ungated tree, not between the
+mean and added none. That step was taken out of the flow again after this
+run, since it had nothing to close. The spread is inside the ungated tree, not between the
 gated and free halves.
 
 Top

@@ -131,86 +131,11 @@ foreach leaf $long_leaves {
 }
 utl::info FLW 943 "[llength $long_leaves] long clock leaves split by $splits buffers"
 
-# register tree delay
-# The builder balances the clock gates against the ungated registers, not
-# the registers behind the gates, which come 0.4 to 0.5 ns later. Buffers at
-# the root of the register tree close that gap.
+# timing repair against port budgets that now follow the tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc behind_gate {net} {
-  if {[dict exists $::gated $net]} {
-    return [dict get $::gated $net]
-  }
-  set result 0
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set master [[$driver getInst] getMaster]
-    if {[$master getName] eq "sg13g2_slgcp_1"} {
-      set result 1
-    } elseif {[string match sg13g2_buf_* [$master getName]]} {
-      set result [behind_gate [[[$driver getInst] findITerm A] getNet]]
-    }
-  }
-  dict set ::gated $net $result
-  return $result
-}
-
-proc register_arrivals {} {
-  set ::gated {}
-  set sums {0 0.0 0 0.0}
-  set block [ord::get_db_block]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set inst [$block findInst [string range [get_full_name $pin] 0 end-4]]
-    if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} continue
-    set index [expr {2 * [behind_gate [[$inst findITerm CLK] getNet]]}]
-    lset sums $index [expr {[lindex $sums $index] + 1}]
-    lset sums [expr {$index + 1}] [expr {[lindex $sums [expr {$index + 1}]] + $arrival}]
-  }
-  lassign $sums free free_sum gated gated_sum
-  return [list [expr {$free_sum / $free}] [expr {$gated_sum / $gated}]]
-}
-
-lassign [register_arrivals] free_mean gated_mean
-set stage_delay 0.1
-set stages [expr {int(round(($gated_mean - $free_mean) / $stage_delay))}]
-set root [lindex [lsort [lmap inst [$block getInsts] {
-  if {![string match clkbuf_regs_0_* [$inst getName]]} continue
-  set inst
-}]] 0]
-if {$stages > 0 && $root ne ""} {
-  set root_net [[$root findITerm X] getNet]
-  set loads [lmap iterm [$root_net getITerms] {
-    if {[$iterm getInst] eq $root} continue
-    set iterm
-  }]
-  lassign [$root getLocation] x y
-  set net $root_net
-  for {set i 1} {$i <= $stages} {incr i} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_regs_delay_$i]
-    set output [odb::dbNet_create $block clknet_regs_delay_$i]
-    $output setSigType CLOCK
-    $buffer setLocation $x [expr {$y + $i * round(3.78 * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    set net $output
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  estimate_parasitics -placement
-}
-lassign [register_arrivals] free_after gated_after
-utl::info FLW 944 [format "register tree: %d buffers, ungated %.3f to %.3f ns, gated %.3f to %.3f ns" \
-  $stages $free_mean $free_after $gated_mean $gated_after]
-
-# timing repair against port budgets that now follow the tree
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -40,13 +40,13 @@ write_timing_model -library_name hze_quadrant_$corner $view
 # input (5.2 pF), so the view then gives the pin the input of one
 # sg13g2_buf_16, the root of the tree.
 if {!$tree} {
-set file [open $view]
-set text [read $file]
-close $file
-regsub {(pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+} $text {\10.0159} text
-set file [open $view w]
-puts -nonewline $file $text
-close $file
+  set file [open $view]
+  set text [read $file]
+  close $file
+  regsub {(pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+} $text {\10.0159} text
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
 }
 
 # The routed quadrant obstructs every layer up to TopMetal1. Before routing
