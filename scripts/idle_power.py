@@ -375,8 +375,9 @@ class Design:
     def instance_map(self, module):
         return self.instances[module.name]
 
-    def trace_clock(self, stack, bit):
-        """Follows a clock net back to its source: a clock gate, another cell, a port or a constant.
+    def leaf_driver(self, stack, bit):
+        """The leaf cell that drives bit, through assigns and the hierarchy, as ("cell", stack, instance, cell),
+        or else ("constant", bit), ("port", bit) at the top or ("undriven", path).
 
         stack is the list of (module, instance name) from the top down to the module that holds bit.
         """
@@ -392,30 +393,49 @@ class Design:
             elif driver[0] == "port":
                 if len(stack) == 1:
                     return ("port", bit)
-                port_bit = bit
                 parent = self.modules[stack[-2][0]]
-                cell, connections = self.instance_map(parent)[stack[-1][1]]
-                port, _ = split_bit(port_bit)
+                _, connections = self.instance_map(parent)[stack[-1][1]]
+                port, _ = split_bit(bit)
                 parent_bits = connections.get(port, [])
                 child_bits = module.bits(port)
-                if port_bit not in child_bits or len(parent_bits) != len(child_bits):
+                if bit not in child_bits or len(parent_bits) != len(child_bits):
                     return ("undriven", self.path(stack, bit))
-                bit = parent_bits[child_bits.index(port_bit)]
+                bit = parent_bits[child_bits.index(bit)]
                 stack = stack[:-1]
             elif driver[0] == "child":
                 cell, _ = self.instance_map(module)[driver[1]]
                 stack = stack + [(cell, driver[1])]
                 bit = driver[2]
             else:
-                name = driver[1]
-                cell, connections = self.instance_map(module)[name]
-                info = self.cells[cell]
-                if info["clock_gate"] or CLOCK_GATE.match(cell):
-                    return ("gate", self.path(stack, name), cell)
-                through = pass_through_input(info)
-                if through is None or not connections.get(through):
-                    return ("cell", self.path(stack, name), cell)
-                bit = connections[through][0]
+                return ("cell", stack, driver[1], self.instance_map(module)[driver[1]][0])
+        raise ReportError(f"clock trace from {bit} does not end")
+
+    def is_clock_gate(self, cell):
+        return bool(self.cells[cell]["clock_gate"] or CLOCK_GATE.match(cell))
+
+    def clock_input(self, stack, name):
+        """The connected input that a clock gate, buffer or inverter passes on, or None for any other cell."""
+        cell, connections = self.instance_map(self.modules[stack[-1][0]])[name]
+        if self.is_clock_gate(cell):
+            through = "CLK"
+        else:
+            through = pass_through_input(self.cells[cell])
+        if through is None or not connections.get(through):
+            return None
+        return connections[through][0]
+
+    def trace_clock(self, stack, bit):
+        """Follows a clock net back to its source: a clock gate, another cell, a port or a constant."""
+        for _ in range(10000):
+            source = self.leaf_driver(stack, bit)
+            if source[0] != "cell":
+                return source
+            _, stack, name, cell = source
+            if self.is_clock_gate(cell):
+                return ("gate", self.path(stack, name), cell)
+            bit = self.clock_input(stack, name)
+            if bit is None:
+                return ("cell", self.path(stack, name), cell)
         raise ReportError(f"clock trace from {bit} does not end")
 
     @staticmethod
@@ -462,65 +482,24 @@ class Design:
         for stack, bit in self.clock_pins:
             first = True
             for _ in range(10000):
-                hop = self.next_cell(stack, bit)
-                if hop is None:
+                source = self.leaf_driver(stack, bit)
+                if source[0] != "cell":
                     break
-                stack, name, cell_name, through = hop
+                _, stack, name, cell = source
+                key = self.path(stack, name)
                 if first:
-                    key = self.path(stack, name)
                     fanout[key] = fanout.get(key, 0) + 1
                     first = False
-                key = self.path(stack, name)
                 if key in seen:
                     break
                 seen.add(key)
-                if through is None:
+                bit = self.clock_input(stack, name)
+                if bit is None:
                     break
-                if not self.cells[cell_name]["clock_gate"] and not CLOCK_GATE.match(cell_name):
+                if not self.is_clock_gate(cell):
                     owner = stack[1][1] if len(stack) > 1 else self.top
                     buffers[owner] = buffers.get(owner, 0) + 1
-                bit = self.instance_map(self.modules[stack[-1][0]])[name][1][through][0]
         return buffers, fanout
-
-    def next_cell(self, stack, bit):
-        """The leaf cell that drives bit, as (stack, instance, cell, input to follow or None)."""
-        for _ in range(10000):
-            module = self.modules[stack[-1][0]]
-            if bit in ("0", "1", "x"):
-                return None
-            driver = self.drivers[module.name].get(bit)
-            if driver is None:
-                return None
-            if driver[0] == "alias":
-                bit = driver[1]
-            elif driver[0] == "port":
-                if len(stack) == 1:
-                    return None
-                parent = self.modules[stack[-2][0]]
-                _, connections = self.instance_map(parent)[stack[-1][1]]
-                port, _ = split_bit(bit)
-                parent_bits = connections.get(port, [])
-                child_bits = module.bits(port)
-                if bit not in child_bits or len(parent_bits) != len(child_bits):
-                    return None
-                bit = parent_bits[child_bits.index(bit)]
-                stack = stack[:-1]
-            elif driver[0] == "child":
-                cell, _ = self.instance_map(module)[driver[1]]
-                stack = stack + [(cell, driver[1])]
-                bit = driver[2]
-            else:
-                name = driver[1]
-                cell, connections = self.instance_map(module)[name]
-                info = self.cells[cell]
-                if info["clock_gate"] or CLOCK_GATE.match(cell):
-                    through = "CLK" if connections.get("CLK") else None
-                else:
-                    through = pass_through_input(info)
-                    if through is not None and not connections.get(through):
-                        through = None
-                return stack, name, cell, through
-        raise ReportError(f"clock trace from {bit} does not end")
 
 
 def split_bit(bit):
@@ -785,6 +764,59 @@ endmodule
 """
 
 
+def phase_load(stimulus, top, before):
+    """The capture time and reset edge of the first div_sync pulse that loads the hub's phase counter.
+
+    The hub loads its counter from a pulse captured at a clk_tdc edge only when rst_n was also low at the edge
+    before, since it reads rst_n through a two-stage synchronizer. Without a load the counter keeps its power-up
+    state, which a 2-state simulation of the RTL hides and a 4-state one of the netlists leaves unknown.
+    """
+    inputs, _, _ = port_groups(top)
+    names = [bit for port in inputs for bit in top.bits(port)]
+    wanted = {name: names.index(name) for name in ("clk_tdc", "rst_n", "div_sync")}
+    samples = []
+    with open(stimulus) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] != ["I"]:
+                continue
+            at = int(fields[1])
+            digits = "".join(format(int(digit, 16), "04b") if digit in "0123456789abcdefABCDEF" else "xxxx"
+                             for digit in fields[2])
+            digits = digits[-len(names):].rjust(len(names), "0")
+            values = {name: digits[index] for name, index in wanted.items()}
+            if samples and samples[-1][0] == at:
+                samples[-1] = (at, values)
+            else:
+                samples.append((at, values))
+
+    # rst_n and div_sync as they stood before each rising clk_tdc
+    edges = [(at, earlier["rst_n"], earlier["div_sync"])
+             for (_, earlier), (at, later) in zip(samples, samples[1:])
+             if earlier["clk_tdc"] == "0" and later["clk_tdc"] == "1"]
+    reset_start = None
+    first_pulse = None
+    for index, (at, rst_n, div_sync) in enumerate(edges):
+        if at >= before:
+            break
+        if rst_n != "0":
+            reset_start = None
+            continue
+        if reset_start is None:
+            reset_start = index
+        if div_sync == "1":
+            if index > reset_start:
+                return at, index - reset_start + 1
+            if first_pulse is None:
+                first_pulse = (at, index - reset_start + 1)
+    if first_pulse:
+        raise ReportError(f"the stimulus's div_sync pulse at {first_pulse[0] / 1000.0:.1f} ns is captured on clk_tdc "
+                          f"edge {first_pulse[1]} of the rst_n assertion, before the hub's reset synchronizer shows "
+                          "the reset, and no later pulse loads the phase counter, so the netlists' divided clocks "
+                          "would stay unknown")
+    raise ReportError("no div_sync pulse in an rst_n assertion loads the phase counter before the full-load window")
+
+
 def simulate(netlists, top, out, full_cycles, cpus):
     """Activity of the bench's sustained workload on the gate-level netlists.
 
@@ -828,6 +860,9 @@ def simulate(netlists, top, out, full_cycles, cpus):
             figures[fields[1]] = fields[2]
     if set(bounds) != {"full", "idle"} or None in bounds["full"] + bounds["idle"]:
         raise ReportError(f"the {WORKLOAD} run gave windows {bounds}, not a full-load and an idle one")
+
+    loaded_at, load_edge = phase_load(stimulus, top, bounds["full"][0])
+    figures["phase_load"] = f"div_sync pulse captured at {loaded_at / 1000.0:.1f} ns, on clk_tdc edge {load_edge} of the rst_n assertion"
 
     # the same stimulus into the netlists
     replay = out / "replay.sv"
@@ -1165,6 +1200,7 @@ def main():
                 unknown_ports = figures.pop("unknown_ports")
                 ring_bytes = figures.pop("ring_bytes")
                 ring_unknown = int(figures.pop("ring_unknown"))
+                say(f"  phase counter loaded from the {figures.pop('phase_load')}")
                 say(f"  outputs of the netlists equal the RTL's in {int(compared) - unknowns} of {compared} clk_tdc "
                     f"samples and are unknown in {unknowns} (ports: {unknown_ports})")
                 say(f"  the netlists send the RTL's {ring_bytes} ring bytes in order, {ring_unknown} of them with "

@@ -1781,7 +1781,11 @@ module hze_tb;
     model_reset(tdc_edge);
     $asserton(0, dut);
     rst_ring_n = 0;
+    // The pulse waits 8 edges, as in tdc_reset. The hub misses a pulse
+    // captured on the first edge of the reset, before its synchronizer shows
+    // it, and its phase counter then stays unknown in a gate-level replay.
     div_sync_requests = 1;
+    div_sync_not_before = tdc_edge + 8;
     #300.0;
     rst_ring_n = 1;
     ring_release_edge = ring_edge;

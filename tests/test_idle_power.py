@@ -1,4 +1,6 @@
-"""The idle-power report counts gated flops exactly and fails on a bad or pre-tree netlist or an idle window with open gates."""
+"""The idle-power report counts gated flops exactly and fails on a bad or pre-tree netlist, an idle window with
+open gates or a stimulus whose div_sync pulse never loads the phase counter."""
+import importlib.util
 import pathlib
 import subprocess
 import sys
@@ -8,6 +10,10 @@ import unittest
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "idle_power.py"
 CASES = ROOT / "tests" / "cases"
+
+spec = importlib.util.spec_from_file_location("idle_power", SCRIPT)
+idle_power = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(idle_power)
 
 
 def report(netlist, *options):
@@ -77,6 +83,37 @@ class IdlePower(unittest.TestCase):
         self.assertIn("full window: 100.0% of pins annotated", result.stdout)
         self.assertRegex(result.stdout, r"FAIL idle standard-cell power is \d+\.\d+% of full load, above 15%")
         self.assertNotIn("behind a clock gate, below", result.stdout)
+
+
+class PhaseLoad(unittest.TestCase):
+    """rst_n is low from 150 ns to 850 ns, so the first clk_tdc edge of the reset is at 153.75 ns."""
+
+    def load(self, pulse_edge):
+        top = idle_power.Module("small_top")
+        top.ports = ["clk_tdc", "rst_n", "div_sync"]
+        top.direction = {port: "input" for port in top.ports}
+        with tempfile.TemporaryDirectory() as folder:
+            stimulus = pathlib.Path(folder) / "stimulus.txt"
+            lines = []
+            for at in range(0, 1_000_000, 3750):
+                clock = (at // 3750) % 2
+                reset_n = 0 if 150_000 <= at < 850_000 else 1
+                pulse = int(pulse_edge is not None and at // 7500 == 20 + pulse_edge - 1)
+                lines.append(f"I {at} {clock * 4 + reset_n * 2 + pulse:x}")
+            stimulus.write_text("\n".join(lines) + "\n")
+            return idle_power.phase_load(stimulus, top, 2_000_000)
+
+    def test_pulse_on_second_edge_loads(self):
+        self.assertEqual(self.load(2), (161_250, 2))
+
+    def test_pulse_on_first_edge_is_missed(self):
+        with self.assertRaisesRegex(idle_power.ReportError, "pulse at 153.8 ns is captured on clk_tdc edge 1 of the "
+                                    "rst_n assertion, before the hub's reset synchronizer shows the reset"):
+            self.load(1)
+
+    def test_no_pulse_fails(self):
+        with self.assertRaisesRegex(idle_power.ReportError, "no div_sync pulse in an rst_n assertion loads"):
+            self.load(None)
 
 
 if __name__ == "__main__":

@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set row_height 3.78
+# A chain's sg13g2_buf_16 cells are 12 um wide, with a site each side for
+# the placement padding.
+set chain_pitch 12.96
 
 # A fixed clock buffer at x, y (um) driven by input_net, with a new output
 # net
@@ -106,6 +109,14 @@ utl::info FLW 971 [format "H-tree: %d buffers to each fork, %d from each fork to
 # so that they land with the quadrant's registers.
 set quadrant_tap_stages $::env(QUADRANT_TAP_STAGES)
 set quadrant_taps {}
+
+# The gated flops of a unit sit a clock gate and its own tree below their
+# tap, about 0.35 ns at the slow corner (run top-g1), so the gates take
+# their clock GATE_EARLY_STAGES buffers before the tap's end.
+set gate_early $::env(GATE_EARLY_STAGES)
+proc clock_gate_pin {iterm} {
+  expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"}
+}
 foreach q {0 1 2 3} name $quadrants {
   set gate [lindex $gates $q]
   set gate_net [[$gate findITerm GCLK] getNet]
@@ -113,23 +124,37 @@ foreach q {0 1 2 3} name $quadrants {
   set gate_x [expr {$gate_x / double($dbu)}]
   set gate_y [expr {$gate_y / double($dbu)}]
   set flops {}
+  set unit_gates {}
   set pin [[$block findInst $name] findITerm clk]
   foreach iterm [$gate_net getITerms] {
     if {[$iterm isInputSignal] && $iterm ne $pin} {
-      lappend flops $iterm
+      if {[clock_gate_pin $iterm]} {
+        lappend unit_gates $iterm
+      } else {
+        lappend flops $iterm
+      }
       $iterm disconnect
     }
   }
   $pin disconnect
-  $pin connect [clock_buffer clock_quadrant_pin$q [expr {$gate_x + 9.0}] $gate_y $gate_net]
-  set tap [clock_chain clock_quadrant_tap$q [expr {$gate_x + 8.0}] \
-    [expr {$gate_x + 8.0 + 12.0 * ($quadrant_tap_stages + 1)}] [expr {$gate_y + $row_height}] \
-    $quadrant_tap_stages $gate_net]
+  $pin connect [clock_buffer clock_quadrant_pin$q [expr {$gate_x + 9.96}] $gate_y $gate_net]
+  set early [expr {$quadrant_tap_stages - $gate_early}]
+  set chain_x [expr {$gate_x + 8.0}]
+  set chain_y [expr {$gate_y + $row_height}]
+  set gate_tap [clock_chain clock_quadrant_tap$q $chain_x [expr {$chain_x + $chain_pitch * ($early + 1)}] \
+    $chain_y $early $gate_net]
+  set chain_x [expr {$chain_x + $chain_pitch * $early}]
+  set tap [clock_chain clock_quadrant_tap_late$q $chain_x [expr {$chain_x + $chain_pitch * ($gate_early + 1)}] \
+    $chain_y $gate_early $gate_tap]
   foreach iterm $flops {
     $iterm connect $tap
   }
-  lappend quadrant_taps $tap
-  utl::info FLW 974 "quadrant $q: clock pin on its own buffer, [llength $flops] top pins behind $quadrant_tap_stages buffers"
+  foreach iterm $unit_gates {
+    $iterm connect $gate_tap
+  }
+  lappend quadrant_taps $tap $gate_tap
+  utl::info FLW 974 "quadrant $q: clock pin on its own buffer, [llength $flops] top pins behind\
+    $quadrant_tap_stages buffers, [llength $unit_gates] clock gates behind $early"
 }
 
 # hub tap
@@ -140,28 +165,36 @@ foreach q {0 1 2 3} name $quadrants {
 # short tap chain lacks.
 set gate_pins [lmap gate $gates {$gate findITerm CLK}]
 set tap_stages [expr {$tree_stages + 1 + $quadrant_tap_stages + $::env(TAP_EXTRA_STAGES)}]
-# The divided-clock gates take their clock DIVIDED_EARLY_STAGES buffers
-# before the tap's end, for the gate and the packer's deeper tree.
+# The clk_rd gate takes its clock DIVIDED_EARLY_STAGES buffers before the
+# tap's end, for the gate and the packer's second gate and tree. The clk_arr
+# gate has the shape of a unit's clock gate and hangs with them.
 set late_stages $::env(DIVIDED_EARLY_STAGES)
 set early_stages [expr {$tap_stages - $late_stages}]
 set tap_x [expr {$hub + 5.0}]
 set tap_y [expr {$middle + $row_height}]
-set divided_tap [clock_chain clock_hub_tap $tap_x [expr {$tap_x + 12.0 * ($early_stages + 1)}] \
+set divided_tap [clock_chain clock_hub_tap $tap_x [expr {$tap_x + $chain_pitch * ($early_stages + 1)}] \
   $tap_y $early_stages $tree_root]
-set tap_x [expr {$tap_x + 12.0 * $early_stages}]
-set tap [clock_chain clock_hub_tap_late $tap_x [expr {$tap_x + 12.0 * ($late_stages + 1)}] \
-  $tap_y $late_stages $divided_tap]
-set divided_pins [lmap name {u_hub/u_rd_gate/u_cell u_hub/u_arr_gate/u_cell} {
-  [$block findInst $name] findITerm CLK
-}]
+set tap_x [expr {$tap_x + $chain_pitch * $early_stages}]
+set middle_stages [expr {$late_stages - $gate_early}]
+set gate_tap [clock_chain clock_hub_tap_late $tap_x [expr {$tap_x + $chain_pitch * ($middle_stages + 1)}] \
+  $tap_y $middle_stages $divided_tap]
+set tap_x [expr {$tap_x + $chain_pitch * $middle_stages}]
+set tap [clock_chain clock_hub_tap_end $tap_x [expr {$tap_x + $chain_pitch * ($gate_early + 1)}] \
+  $tap_y $gate_early $gate_tap]
+set read_gate [[$block findInst u_hub/u_rd_gate/u_cell] findITerm CLK]
 foreach iterm $loads {
-  if {$iterm in $divided_pins} {
+  if {$iterm eq $read_gate} {
     $iterm connect $divided_tap
-  } elseif {$iterm ni $gate_pins} {
+  } elseif {$iterm in $gate_pins} {
+    continue
+  } elseif {[clock_gate_pin $iterm]} {
+    $iterm connect $gate_tap
+  } else {
     $iterm connect $tap
   }
 }
-utl::info FLW 972 "hub tap: $tap_stages buffers, [llength [$tap getITerms]] pins, divided clock gates after $early_stages"
+utl::info FLW 972 "hub tap: $tap_stages buffers, [llength [$tap getITerms]] pins, unit clock gates after\
+  [expr {$tap_stages - $gate_early}], clk_rd gate after $early_stages"
 
 # The tree builder works only on the nets below the structure: the hub tap,
 # each clock gate's output and the clk_ring root. Its settings are repeated
@@ -180,12 +213,12 @@ set ring_x [expr {$ring_x / double($dbu)}]
 set ring_y [expr {$ring_y / double($dbu)}]
 set ring_stages [expr {$trunk_stages + $tap_stages + $::env(RING_EXTRA_STAGES)}]
 set ring_chain [clock_chain clock_ring_test [expr {$ring_x + 8.0}] \
-  [expr {$ring_x + 8.0 + 12.0 * ($ring_stages + 1)}] [expr {$ring_y + $row_height}] $ring_stages $scan_clk]
+  [expr {$ring_x + 8.0 + $chain_pitch * ($ring_stages + 1)}] [expr {$ring_y + $row_height}] $ring_stages $scan_clk]
 $ring_test connect $ring_chain
 utl::info FLW 975 "ring test clock: $ring_stages buffers from scan_clk"
 
 set ring_root [[$ring_mux findITerm X] getNet]
-set tap_nets [list [$tap getName] [$ring_root getName]]
+set tap_nets [list [$tap getName] [$gate_tap getName] [$ring_root getName]]
 foreach net $quadrant_taps {
   lappend tap_nets [$net getName]
 }

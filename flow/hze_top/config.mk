@@ -63,6 +63,11 @@ export MAX_ROUTING_LAYER = TopMetal2
 
 # placement
 export PLACE_DENSITY = 0.60
+# A site of space beside every cell: with none, detailed routing kept 5 to 12
+# Metal2 shorts between abutting pins in the strip's first rows above the
+# quadrants (runs top-f and top-g1).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # The timing-driven mode stopped in its rebuffering on the reset net
 # (RSZ-2008, wire step options empty). repair_design buffers that net next.
 export GPL_TIMING_DRIVEN = 0
@@ -89,10 +94,13 @@ export CLOCK_SPACING = 1400
 export QUADRANT_TAP_STAGES = 14
 # Buffers added to the hub tap for the H-tree's wire and the root gate, and
 # to the ring's test clock for the trunk's wire
-export TAP_EXTRA_STAGES = 5
+export TAP_EXTRA_STAGES = 4
 export RING_EXTRA_STAGES = 5
 # The divided-clock gates tap the hub chain this many buffers early.
 export DIVIDED_EARLY_STAGES = 6
+# The units' clock gates tap the hub chain and the quadrant chains this many
+# buffers early.
+export GATE_EARLY_STAGES = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -22,3 +22,11 @@ set_false_path -setup -from [get_ports test_mode]
 set_output_delay -clock clk_tdc -max 3.75 [get_ports win_clk]
 set_output_delay -clock clk_tdc -min 0.0 [get_ports win_clk]
 
+
+# With both corners in one session, the timer takes the divided clocks'
+# source latency from the other corner: at the fast corner a clk_tdc to
+# clk_rd or clk_arr hold check captures on the slow corner's insertion,
+# 1.7 to 2.4 ns late, and repair strung hundreds of delay cells on those
+# crossings (run top-g1). Sign-off times each corner in a session of its own,
+# which gives the true figure, so the flow leaves this hold check to it.
+set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks {clk_rd clk_arr}]
