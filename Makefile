@@ -15,7 +15,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 .PHONY: check model model-test function function-quadrant function-top \
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-parasitics quadrant-eco \
   quadrant-signoff quadrant-eco-parasitics quadrant-views \
-  quadrant-report quadrant-check top-synth early early-quadrant early-top \
+  quadrant-report quadrant-pictures quadrant-check top-synth early early-quadrant early-top \
   floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-report top-signoff scan-flush-top signoff handoff clean
 
 # Every step runs even when one before it failed, so that a landing shows all
@@ -60,7 +60,7 @@ function-top:
 	$(SIGNOFF) signoff/hze_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/hze_top.function
 
 # quadrant flow, stage by stage
-quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-report quadrant-check:
+quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-report quadrant-pictures quadrant-check:
 	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
 
 # The timing ECO repairs the routed quadrant against the parasitics that
@@ -96,12 +96,24 @@ QUADRANT_VIEWS := $(BUILD_DIR)/views/hze_quadrant
 QUADRANT_FINAL := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.odb
 QUADRANT_ECO_PARASITICS := $(BUILD_DIR)/signoff/hze_quadrant.eco_parasitics
 RUN_ECO_PARASITICS = signoff run signoff/hze_quadrant.toml -j 2 --only parasitics --out $(QUADRANT_ECO_PARASITICS)
+# Liberty of each view corner. The SRAM has no -40 C model, so the fast
+# corner takes its -55 C one.
+VIEW_SCRIPT := $(PROJECT_DIR)/flow/lib/views.tcl
+VIEW_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+VIEW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEW_KITS = case $$corner in \
+	    slow) kit=slow_1p08V_125C; sram=slow_1p08V_125C;; \
+	    typ) kit=typ_1p20V_25C; sram=typ_1p20V_25C;; \
+	    fast) kit=fast_1p32V_m40C; sram=fast_1p32V_m55C;; \
+	  esac
 RUN_VIEWS = mkdir -p $(QUADRANT_VIEWS) && \
 	for corner in slow fast typ; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(QUADRANT_VIEWS) VIEW_ODB=$(QUADRANT_FINAL) \
+	  $(VIEW_KITS); \
+	  VIEW_NAME=hze_quadrant VIEW_CORNER=$$corner VIEW_DIR=$(QUADRANT_VIEWS) VIEW_ODB=$(QUADRANT_FINAL) \
+	  VIEW_LIBERTY="$(VIEW_CELLS)_$$kit.lib $(VIEW_SRAM)_$$sram.lib" \
 	  VIEW_SPEF=$$(ls $(QUADRANT_ECO_PARASITICS)/parasitics/*$$corner*.spef | head -1) \
 	  VIEW_SDC=$(PROJECT_DIR)/flow/hze_quadrant/flow.sdc FUNC_SDC_FILE=$(PROJECT_DIR)/constraints/hze_quadrant.func.sdc \
-	  openroad -no_splash -exit flow/hze_quadrant/views.tcl > $(QUADRANT_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	  openroad -no_splash -exit $(VIEW_SCRIPT) > $(QUADRANT_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 quadrant-eco-parasitics:
 	$(RUN_ECO_PARASITICS)

@@ -16,8 +16,6 @@ FLAT_CLOCKS_DIR ?= $(BUILD_DIR)/flat/clocks
 POWER_DIR ?= $(BUILD_DIR)/power
 
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-HANDOFF_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Inputs of the sessions below and of the copies. They are checked all
 # together first, so that one run names everything that is missing.
@@ -36,36 +34,6 @@ HANDOFF_INPUTS = $(HANDOFF_QUADRANT_RUN)/6_final.gds $(HANDOFF_TOP_RUN)/6_final.
 # handed off, so none may be older than these.
 HANDOFF_REPORTED = $(foreach level,$(HANDOFF_QUADRANT_SIGNOFF) $(HANDOFF_TOP_SIGNOFF), \
   $(level)/layout/final.v $(level)/parasitics/typ_1p20V_25C.spef)
-
-# Top timing view for one corner, and the abstract LEF, as the quadrant's
-# views are written
-define HANDOFF_VIEWS_TCL
-set corner $::env(VIEW_CORNER)
-read_db $::env(VIEW_ODB)
-foreach library $::env(VIEW_LIBERTY) {
-  read_liberty $library
-}
-
-# The layout keeps slashes in its flat names, so its SPEF has another divider.
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VIEW_SPEF)] 1]
-read_spef $::env(VIEW_SPEF)
-sta::set_path_divider /
-
-# The view's arcs would carry the port's driving cell into every delay, so
-# the SDC is read with set_driving_cell as a no-op.
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-source $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-
-# write_timing_model counts source latency into the arcs
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name hze_top_$corner $::env(VIEW_DIR)/hze_top_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/hze_top.lef
-}
-endef
 
 # insertion of every clock at its registers, by level, from the sinks that
 # scripts/clock_report.tcl writes: sinks, earliest and latest arrival (ns)
@@ -116,17 +84,12 @@ handoff-inputs:
 
 # top Liberty at each corner, one corner a session, and its LEF
 handoff-views: handoff-inputs
-	$(file >$(HANDOFF_WORK)/views/top_views.tcl,$(value HANDOFF_VIEWS_TCL))
 	for corner in slow typ fast; do \
-	  case $$corner in \
-	    slow) kit=slow_1p08V_125C; sram=slow_1p08V_125C;; \
-	    typ) kit=typ_1p20V_25C; sram=typ_1p20V_25C;; \
-	    fast) kit=fast_1p32V_m40C; sram=fast_1p32V_m55C;; \
-	  esac; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR)/hze_top VIEW_ODB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb \
-	  VIEW_LIBERTY="$(HANDOFF_LIB)/sg13g2_stdcell_$$kit.lib $(HANDOFF_SRAM)_$$sram.lib $(HANDOFF_QUADRANT_VIEWS)/hze_quadrant_$$corner.lib" \
+	  $(VIEW_KITS); \
+	  VIEW_NAME=hze_top VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR)/hze_top VIEW_ODB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb \
+	  VIEW_LIBERTY="$(VIEW_CELLS)_$$kit.lib $(VIEW_SRAM)_$$sram.lib $(HANDOFF_QUADRANT_VIEWS)/hze_quadrant_$$corner.lib" \
 	  VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$kit.spef VIEW_SDC=$(PROJECT_DIR)/constraints/hze_top.func.sdc \
-	  $(HANDOFF_PIN) openroad -no_splash -exit $(HANDOFF_WORK)/views/top_views.tcl > $(HANDOFF_WORK)/views/$$corner.log 2>&1 \
+	  $(HANDOFF_PIN) openroad -no_splash -exit $(VIEW_SCRIPT) > $(HANDOFF_WORK)/views/$$corner.log 2>&1 \
 	    || { echo "handoff: the top's $$corner view failed, see $(HANDOFF_WORK)/views/$$corner.log"; exit 1; }; \
 	  if grep -q '^\[ERROR' $(HANDOFF_WORK)/views/$$corner.log; then \
 	    echo "handoff: errors in $(HANDOFF_WORK)/views/$$corner.log"; exit 1; fi; \

@@ -22,7 +22,8 @@ ORFS = $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 # in the key of the stage before. A build folder that comes back with other
 # dates is then rebuilt only where something changed.
 key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
-LIBRARY := $(wildcard $(PROJECT_DIR)/flow/lib/*.tcl)
+# The views script reads the finished layout and is no input of any stage.
+LIBRARY := $(filter-out %/views.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
 SYNTH_KEY := $(call key,$(QUADRANT_RTL) $(QUADRANT_DIR)/rtl.mk $(QUADRANT_CONFIG) \
   $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc,depth $(LANE_FIFO_DEPTH) $(FLOW_HOME))
 FLOORPLAN_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
@@ -31,7 +32,12 @@ PLACE_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
   pins.tcl scan_stitch.tcl place_check.tcl),$(FLOORPLAN_KEY))
 CTS_KEY := $(call key,$(addprefix $(QUADRANT_DIR)/, \
   layout.mk clock_pre.tcl clock_post.tcl),$(PLACE_KEY))
-ROUTE_KEY := $(call key,/dev/null,$(CTS_KEY))
+# The stock repair at global route fixes hold too, at a few buffers a minute
+# on this block (run q-route-2 stopped after 2 h 35 min). There only misses
+# past the margin below are repaired, and the scripted ECO mends the rest
+# against sign-off's parasitics.
+ROUTE_HOLD_MARGIN := -0.2
+ROUTE_KEY := $(call key,/dev/null,$(CTS_KEY) hold margin $(ROUTE_HOLD_MARGIN))
 FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))
 # The ECO repairs against the parasitics that sign-off extracted from the
 # final database, so they are among its inputs.
@@ -48,7 +54,7 @@ PLACE = $(ORFS) do-place do-3_6_place_repair_timing && \
 # The tree starts from the timing-repaired placement, which the stock flow
 # keeps beside 3_place.odb.
 CTS = cp $(QUADRANT_OUT)/placed.odb $(QUADRANT_RESULTS)/3_place.odb && $(ORFS) do-cts
-ROUTE = $(ORFS) do-route
+ROUTE = $(ORFS) HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) do-route
 FINAL = $(ORFS) do-finish && $(ORFS) do-gds
 ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/hze_quadrant/eco
 ECO = rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
@@ -73,7 +79,7 @@ define stage
 endef
 
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-eco \
-  quadrant-report quadrant-check quadrant-clean
+  quadrant-report quadrant-pictures quadrant-check quadrant-clean
 
 quadrant-synth:
 	$(call stage,synth,$(SYNTH_KEY),$(QUADRANT_RESULTS)/1_synth.odb,$(SYNTH))
@@ -107,6 +113,15 @@ quadrant-report: quadrant-place
 	REPORT_ODB=$(QUADRANT_OUT)/placed.odb REPORT_IMAGE=$(QUADRANT_OUT)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_splash -no_settings -gui $(QUADRANT_DIR)/image.tcl > $(QUADRANT_OUT)/image.log 2>&1
 	python3 $(PROJECT_DIR)/scripts/png_palette.py $(QUADRANT_OUT)/placed_full.png $(BUILD_DIR)/hze_quadrant_placed.png
+
+# pictures of the routed quadrant after its ECO: the layout and its clock nets
+quadrant-pictures:
+	REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_IMAGE=$(QUADRANT_OUT)/final_full.png QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_splash -no_settings -gui $(QUADRANT_DIR)/image.tcl > $(QUADRANT_OUT)/image_final.log 2>&1
+	python3 $(PROJECT_DIR)/scripts/png_palette.py $(QUADRANT_OUT)/final_full.png $(BUILD_DIR)/hze_quadrant_routed.png
+	REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_IMAGE=$(QUADRANT_OUT)/clock_full.png REPORT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_splash -no_settings -gui $(PROJECT_DIR)/scripts/clock_image.tcl > $(QUADRANT_OUT)/clock_image.log 2>&1
+	python3 $(PROJECT_DIR)/scripts/png_palette.py $(QUADRANT_OUT)/clock_full.png $(BUILD_DIR)/hze_quadrant_clock.png
 
 quadrant-check: quadrant-place
 	$(PIN) openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \

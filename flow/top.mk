@@ -31,7 +31,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
 # Keys hash the inputs' contents and settings with the key of the stage
 # before, as for the quadrant.
 top_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
-TOP_LIBRARY := $(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl)
+TOP_LIBRARY := $(filter-out %/views.tcl,$(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl))
 VIEWS_KEY := $(call top_key,$(TOP_DIR)/quadrant_views.tcl \
   $(TOP_PROJECT_DIR)/constraints/hze_quadrant.func.sdc $(wildcard $(QUADRANT_SOURCE)) \
   $(wildcard $(VIEW_FILES)),$(QUADRANT_VIEWS))
@@ -113,7 +113,7 @@ top-report: top-final
 	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/final_full.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -no_splash -no_settings -gui $(TOP_DIR)/image.tcl > $(TOP_OUT)/image.log 2>&1
 	python3 $(TOP_PROJECT_DIR)/scripts/png_palette.py $(TOP_OUT)/final_full.png $(TOP_BUILD_DIR)/hze_top_final.png
-	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/clock_full.png REPORT_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/clock_full.png REPORT_WIDTH=1600 REPORT_AREA='0 1010 8241.6 1217.16' QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -no_splash -no_settings -gui $(TOP_PROJECT_DIR)/scripts/clock_image.tcl > $(TOP_OUT)/clock_image.log 2>&1
 	python3 $(TOP_PROJECT_DIR)/scripts/png_palette.py $(TOP_OUT)/clock_full.png $(TOP_BUILD_DIR)/hze_top_clock.png
 
