@@ -186,7 +186,8 @@ the same figures by quadrant and for ``scan_clk`` in ``shift``.
 ``div_sync``, a pulse one ``clk_tdc`` cycle wide, high in the cycle before an
 edge at which the packetizer's ``clk_rd`` rises. It must come at least once in
 every 32 ``clk_tdc`` cycles, always at that phase, and at least once during
-every ``rst_n`` assertion. When the block finds its phase off by one, it holds
+every ``rst_n`` assertion, on its second ``clk_tdc`` edge or later. A pulse in
+the cycle where ``rst_n`` falls is not seen by the counter's load. When the block finds its phase off by one, it holds
 its phase counter for one cycle, so ``clk_rd`` and ``clk_arr`` stretch once by
 7.5 ns and never give a short pulse. During ``rst_n`` a pulse loads the whole
 counter.

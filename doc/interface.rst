@@ -203,7 +203,11 @@ not reset by ``rst_n``. They keep running through a reset, so that the
 divided clocks keep reaching the output port registers while they are reset.
 After power-up their state is undefined until the first ``div_sync`` pulse.
 The clock generator must give at least one ``div_sync`` pulse during each
-``rst_n`` assertion.
+``rst_n`` assertion, captured on the second ``clk_tdc`` edge of the assertion
+or a later one. The counter loads only while its own synchronizer of
+``rst_n`` shows the reset, so a pulse captured on the first edge, in the
+cycle where ``rst_n`` falls, is missed, and after power-up the counter then
+stays undefined.
 
 ``clk_ring`` (100 ns) is asynchronous to all other clocks. ``scan_clk`` clocks
 every register when ``test_mode`` is 1, and the dividers and clock gates are
