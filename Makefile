@@ -16,7 +16,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-parasitics quadrant-eco \
   quadrant-signoff quadrant-eco-parasitics quadrant-views \
   quadrant-report quadrant-pictures quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-report top-signoff scan-flush-top signoff handoff clean
+  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-parasitics top-eco top-report top-signoff scan-flush-top signoff handoff clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
@@ -150,8 +150,27 @@ four-state:
 	python3 scripts/four_state.py
 
 # top flow on the quadrant's views, to GDS
-TOP_FINAL_NETLIST := $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/base/6_final.v
+TOP_FINAL_NETLIST := $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/eco/6_final.v
 top-final top-report:
+	$(MAKE) -C flow -f top.mk $@ TOP_CORES=$(THREADS)
+
+# The top's timing ECO, as the quadrant's, against sign-off's parasitics of
+# its final database
+TOP_BASE := $(BUILD_DIR)/signoff/hze_top.base
+TOP_PARASITICS_KEY = $(shell cat $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/base/6_final.odb \
+  signoff/hze_top.toml signoff/hze_top.limits.toml | sha256sum | cut -c1-16)
+top-parasitics: top-final
+	@if [ "$$(cat $(TOP_BASE).key 2>/dev/null)" = "$(TOP_PARASITICS_KEY)" ] && \
+	  ls $(TOP_BASE)/parasitics/*.spef > /dev/null 2>&1; then \
+	  echo "hze_top parasitics: up to date"; \
+	else \
+	  rm -f $(TOP_BASE).key && \
+	  signoff run signoff/hze_top.toml -D variant=base -j $(THREADS) --only parasitics \
+	    --out $(TOP_BASE) && \
+	  echo "$(TOP_PARASITICS_KEY)" > $(TOP_BASE).key; \
+	fi
+
+top-eco: top-parasitics
 	$(MAKE) -C flow -f top.mk $@ TOP_CORES=$(THREADS)
 
 top-signoff:
@@ -181,7 +200,7 @@ so-views:
 	$(RUN_ECO_PARASITICS)
 	$(RUN_VIEWS)
 so-top-final:
-	$(MAKE) top-final
+	$(MAKE) top-eco
 so-top-signoff: so-top-final so-quadrant-signoff
 	-signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
 so-four-state:

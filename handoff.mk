@@ -8,7 +8,7 @@ HANDOFF_PIN = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
 
 # where the runs put their results
 HANDOFF_QUADRANT_RUN = $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco
-HANDOFF_TOP_RUN = $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/base
+HANDOFF_TOP_RUN = $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/eco
 HANDOFF_QUADRANT_VIEWS = $(BUILD_DIR)/views/hze_quadrant
 HANDOFF_QUADRANT_SIGNOFF = $(BUILD_DIR)/signoff/hze_quadrant
 HANDOFF_TOP_SIGNOFF = $(BUILD_DIR)/signoff/hze_top

@@ -22,8 +22,9 @@ ORFS = $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 # in the key of the stage before. A build folder that comes back with other
 # dates is then rebuilt only where something changed.
 key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
-# The views script reads the finished layout and is no input of any stage.
-LIBRARY := $(filter-out %/views.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
+# The views and ECO scripts read the finished layout and are no input of the
+# stages before it.
+LIBRARY := $(filter-out %/views.tcl %/eco.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
 SYNTH_KEY := $(call key,$(QUADRANT_RTL) $(QUADRANT_DIR)/rtl.mk $(QUADRANT_CONFIG) \
   $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc,depth $(LANE_FIFO_DEPTH) $(FLOW_HOME))
 FLOORPLAN_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
@@ -44,7 +45,7 @@ FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))
 ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.base/parasitics
 # The SPEF's *DATE line changes on every extraction, so it is left out.
 ECO_SPEF_SUM = $(shell for f in $(sort $(wildcard $(ECO_SPEF_DIR)/*.spef)); do grep -v '^\*DATE' $$f; done | sha256sum | cut -c1-16)
-ECO_KEY = $(call key,$(QUADRANT_DIR)/eco.tcl,$(FINAL_KEY) $(ECO_SPEF_SUM))
+ECO_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl,$(FINAL_KEY) $(ECO_SPEF_SUM))
 
 # ORFS steps of each stage; the place stage ends with its timing repair
 SYNTH = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -59,7 +60,7 @@ FINAL = $(ORFS) do-finish && $(ORFS) do-gds
 ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/hze_quadrant/eco
 ECO = rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
   cp $(QUADRANT_RESULTS)/6_final.odb $(QUADRANT_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
-  $(ORFS) FLOW_VARIANT=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) run RUN_SCRIPT=$(QUADRANT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+  $(ORFS) FLOW_VARIANT=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
   test -f $(ECO_RESULTS)/6_1_fill.odb && \
   $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds
 

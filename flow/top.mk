@@ -31,7 +31,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
 # Keys hash the inputs' contents and settings with the key of the stage
 # before, as for the quadrant.
 top_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
-TOP_LIBRARY := $(filter-out %/views.tcl,$(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl))
+TOP_LIBRARY := $(filter-out %/views.tcl %/eco.tcl,$(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl))
 VIEWS_KEY := $(call top_key,$(TOP_DIR)/quadrant_views.tcl \
   $(TOP_PROJECT_DIR)/constraints/hze_quadrant.func.sdc $(wildcard $(QUADRANT_SOURCE)) \
   $(wildcard $(VIEW_FILES)),$(QUADRANT_VIEWS))
@@ -44,6 +44,11 @@ TOP_PLACE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, \
 TOP_CTS_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, cells.tcl clock.tcl post_cts.tcl),$(TOP_PLACE_KEY))
 TOP_ROUTE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, antenna.tcl post_grt.tcl setup.tcl),$(TOP_CTS_KEY))
 TOP_FINAL_KEY := $(call top_key,$(wildcard $(QUADRANT_GDS)),$(TOP_ROUTE_KEY))
+# The ECO repairs against sign-off's parasitics of the final database, as the
+# quadrant's does; the SPEF's *DATE line is left out of its key.
+TOP_ECO_SPEF_DIR ?= $(TOP_PROJECT_DIR)/build/signoff/hze_top.base/parasitics
+TOP_ECO_SPEF_SUM = $(shell for f in $(sort $(wildcard $(TOP_ECO_SPEF_DIR)/*.spef)); do grep -v '^\*DATE' $$f; done | sha256sum | cut -c1-16)
+TOP_ECO_KEY = $(call top_key,$(TOP_PROJECT_DIR)/flow/lib/eco.tcl,$(TOP_FINAL_KEY) $(TOP_ECO_SPEF_SUM))
 
 # ORFS steps of each stage
 VIEWS = for corner in slow fast; do \
@@ -56,6 +61,13 @@ TOP_PLACE = $(TOP_ORFS) do-place
 TOP_CTS = $(TOP_ORFS) do-cts
 TOP_ROUTE = $(TOP_ORFS) do-route
 TOP_FINAL = $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds
+TOP_ECO_RESULTS := $(TOP_BUILD_DIR)/results/ihp-sg13g2/hze_top/eco
+TOP_ECO = rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
+  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/ && \
+  $(TOP_ORFS) FLOW_VARIANT=eco ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) run RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/lib/eco.tcl \
+    RUN_LOG_NAME_STEM=6_eco && \
+  test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report && $(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # $(call top_stage,NAME,KEY,OUTPUT,COMMAND) runs COMMAND unless OUTPUT exists
 # and was made with KEY
@@ -72,7 +84,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-report top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-clean
 
 top-views:
 ifeq ($(QUADRANT_VIEWS),$(TOP_VIEWS_OWN))
@@ -100,20 +112,24 @@ top-route: top-cts
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_KEY),$(TOP_RESULTS)/6_final.gds,$(TOP_FINAL))
 
+# The Makefile above runs sign-off's extraction between the final stage and this one.
+top-eco:
+	$(call top_stage,eco,$(TOP_ECO_KEY),$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO))
+
 # timing of each mode at both corners, one corner a session, size, picture
-top-report: top-final
+top-report:
 	for mode in func shift; do for corner in slow fast; do \
-	  REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef REPORT_DIR=$(TOP_OUT) \
+	  REPORT_ODB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef REPORT_DIR=$(TOP_OUT) \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner PROJECT_DIR=$(TOP_PROJECT_DIR) QUADRANT_VIEWS=$(QUADRANT_VIEWS) \
 	  $(TOP_PIN) openroad -no_splash -threads $(TOP_CORES) -exit \
 	    $(TOP_DIR)/report.tcl > $(TOP_OUT)/report_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  cat $(TOP_OUT)/timing_$${mode}_$$corner.txt; \
 	done; done
 	cat $(TOP_OUT)/size.txt
-	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/final_full.png QT_QPA_PLATFORM=offscreen \
+	REPORT_ODB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/final_full.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -no_splash -no_settings -gui $(TOP_DIR)/image.tcl > $(TOP_OUT)/image.log 2>&1
 	python3 $(TOP_PROJECT_DIR)/scripts/png_palette.py $(TOP_OUT)/final_full.png $(TOP_BUILD_DIR)/hze_top_final.png
-	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/clock_full.png REPORT_WIDTH=1600 REPORT_AREA='0 1010 8241.6 1217.16' QT_QPA_PLATFORM=offscreen \
+	REPORT_ODB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_IMAGE=$(TOP_OUT)/clock_full.png REPORT_WIDTH=1600 REPORT_AREA='0 1010 8241.6 1217.16' QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -no_splash -no_settings -gui $(TOP_PROJECT_DIR)/scripts/clock_image.tcl > $(TOP_OUT)/clock_image.log 2>&1
 	python3 $(TOP_PROJECT_DIR)/scripts/png_palette.py $(TOP_OUT)/clock_full.png $(TOP_BUILD_DIR)/hze_top_clock.png
 

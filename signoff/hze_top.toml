@@ -1,13 +1,16 @@
 include = "signoff/hze_top.limits.toml"
 design = "designs/hze_top.json"
 
+# The routed database before its timing ECO is the variant "base".
 [vars]
 top_build = "build/flow_top"
+variant = "eco"
+quadrant_views = "build/views/hze_quadrant"
 
 [files]
 synth = "$top_build/results/ihp-sg13g2/hze_top/base/1_2_yosys.v"
-odb = "$top_build/results/ihp-sg13g2/hze_top/base/6_final.odb"
-gds = "$top_build/results/ihp-sg13g2/hze_top/base/6_final.gds"
+odb = "$top_build/results/ihp-sg13g2/hze_top/$variant/6_final.odb"
+gds = "$top_build/results/ihp-sg13g2/hze_top/$variant/6_final.gds"
 
 # modes
 [[mode]]
@@ -25,9 +28,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # timing views are written one corner per session from its sign-off parasitics
 [[macro]]
 name = "hze_quadrant"
-lef = "build/views/hze_quadrant/hze_quadrant.lef"
+lef = "$quadrant_views/hze_quadrant.lef"
 gds = "build/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.gds"
-lib = { slow = "build/views/hze_quadrant/hze_quadrant_slow.lib", typical = "build/views/hze_quadrant/hze_quadrant_typ.lib", fast = "build/views/hze_quadrant/hze_quadrant_fast.lib" }
+lib = { slow = "$quadrant_views/hze_quadrant_slow.lib", typical = "$quadrant_views/hze_quadrant_typ.lib", fast = "$quadrant_views/hze_quadrant_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

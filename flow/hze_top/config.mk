@@ -95,7 +95,7 @@ export QUADRANT_TAP_STAGES = 14
 # Buffers added to the hub tap for the H-tree's wire and the root gate, and
 # to the ring's test clock for the trunk's wire
 export TAP_EXTRA_STAGES = 4
-export RING_EXTRA_STAGES = 5
+export RING_EXTRA_STAGES = 7
 # The divided-clock gates tap the hub chain this many buffers early.
 export DIVIDED_EARLY_STAGES = 6
 # The units' clock gates tap the hub chain and the quadrant chains this many
@@ -103,8 +103,12 @@ export DIVIDED_EARLY_STAGES = 6
 export GATE_EARLY_STAGES = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's extraction of top-g gave the strip's long nets up to 1.2 ns
+# more delay than the global-route estimate (record slice 3 from the result
+# merge, 3.5 mm) and 0.15 ns less hold on the lane inputs, so repair aims
+# past both.
+export HOLD_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.8
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -7,11 +7,23 @@ load_design 6_final.odb 6_final.sdc
 set spef $::env(ECO_SPEF_DIR)
 
 # the sign-off corners, with their parasitics
+# The top's layout keeps slashes in its flat names, so its SPEF names another
+# hierarchy divider, which is set while the files are read.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+set divider /
+set file [open $spef/slow_1p08V_125C.spef]
+while {[gets $file line] >= 0 && ![string match {\*D_NET*} $line]} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line match divider]} {
+    break
+  }
+}
+close $file
+sta::set_path_divider $divider
 read_spef -corner slow $spef/slow_1p08V_125C.spef
 read_spef -corner fast $spef/fast_1p32V_m40C.spef
+sta::set_path_divider /
 report_worst_slack -max
 report_worst_slack -min
 report_tns
