@@ -223,6 +223,66 @@ and are estimates.
      - 12 (router, pass 41)
      - 
      - 
+   * - q-cts-3
+     - ``f3dc3af``
+     - clock tree as q-cts-2, from an empty build folder
+     - -0.43
+     - 
+     - +0.02
+     - 
+     - 
+     - 
+     - 
+   * - q-route-3
+     - ``95d5364``
+     - global route with hold repair past -0.2 ns only; detailed routing stopped at its 12th pass with 149 violations on clock root nets under the double-spacing rule
+     - +0.019 (-0.451 after diodes)
+     - 
+     - -0.189 (2 endpoints)
+     - 0
+     - 149 (router, stopped)
+     - 
+     - 
+   * - q-route-4
+     - ``8ef1bf0`` and the clock rule left off
+     - clock tree with no double-spacing rule, route; unfinished at landing (5,703 violations after the router's first pass, against 31,041 in q-route-3)
+     - -0.43 (clock tree)
+     - 
+     - +0.02 (clock tree)
+     - 
+     - 
+     - 
+     - 
+   * - top-g1
+     - ``f861327``
+     - route on q-cts-3's views; unit gates behind their taps; detailed routing held at 1 to 12 shorts between overlapping cells
+     - 
+     - 
+     - -0.622 (flow SDC)
+     - 0
+     - 1 (router, pass 60, stopped)
+     - 
+     - 
+   * - top-g
+     - ``f3dc3af``
+     - gate taps, legalized post-route repair, padding; routed in 299 s
+     - +0.06 (global route, slow, sign-off SDC)
+     - 
+     - +0.11 at fast (global route)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - top-h
+     - ``8ef1bf0``
+     - repair margins of 0.8 ns setup and 0.2 ns hold, ring test clock two stages longer; sign-off's logic, layout and timing groups on quadrant views from its clock tree
+     - -0.240 (6 endpoints)
+     - -1.21
+     - +0.024
+     - 0
+     - 0 (router)
+     - 
+     - 
    * - drc-2
      - ``de998bc``
      - top-e's DRC with extra rules, two flat parts stopped
@@ -257,3 +317,4 @@ Records
    bench-mutants
    clock-1
    reports-2
+   clock-2

@@ -7,6 +7,13 @@
 # 5 to 6.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
+# The tree builder gives each tree's root net a double-spacing rule by
+# default. At 300 um those roots cross the descriptor table, where detailed
+# routing kept about 150 spacing misses on them past its tenth pass (run
+# q-route-3), so the rule is left off. The stage's other settings are
+# repeated, because CTS_ARGS replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export PRE_CTS_TCL = $(QUADRANT_DIR)/clock_pre.tcl
 # Port budgets follow the tree, so timing is repaired in the hook once the
 # SDC has been read again.

@@ -49,9 +49,12 @@ export DIE_AREA = 0 0 8241.60 1217.16
 export CORE_AREA = 4.80 3.78 8236.80 1213.38
 export REMOVE_ABC_BUFFERS = 1
 # Repair aims below the slew and load limits, since the strip's long nets
-# route longer than their placement estimate.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 25
+# route longer than their placement estimate. Sign-off's extraction of top-h
+# still gave them up to 44% more slew and 29% more load than the 20% and 25%
+# margins left room for (antenna cells beside the quadrants' inputs, slice
+# outputs).
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
 export MAKE_TRACKS = $(TOP_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/setup.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl

@@ -1,3 +1,51 @@
+# clock nets over the fanout limit
+# Below a short tap the tree builder puts no buffer at the inner branch
+# points, so a tree's root drove all 16 of its leaf buffers (run top-h). Such
+# a net's loads are halved along its longer side, each half behind a buffer
+# of its own at its centre.
+set block [ord::get_db_block]
+set fanout_limit 8
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] <= $fanout_limit} continue
+  set places [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places]
+  set half [expr {[llength $ordered] / 2}]
+  foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+    incr splits
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_fanout_$splits]
+    set output [odb::dbNet_create $block clknet_fanout_$splits]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry iterm px py
+      $iterm disconnect
+      $iterm connect $output
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+  }
+}
+utl::info FLW 976 "$splits buffers added under clock nets over a fanout of $fanout_limit"
+
 # Timing repair once the tree is built
 # The port budgets count from the mean clock arrival at the registers, which
 # is known only now, so the constraints are read again before the repair.
