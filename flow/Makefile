@@ -33,10 +33,12 @@ PLACE_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
   pins.tcl scan_stitch.tcl place_check.tcl),$(FLOORPLAN_KEY))
 CTS_KEY := $(call key,$(addprefix $(QUADRANT_DIR)/, \
   layout.mk clock_pre.tcl clock_post.tcl),$(PLACE_KEY))
-# The stock repair at global route fixes hold too, at a few buffers a minute
-# on this block (run q-route-2 stopped after 2 h 35 min). There only misses
-# past the margin below are repaired, and the scripted ECO mends the rest
-# against sign-off's parasitics.
+# The stock repair at global route fixes hold too. There only misses past
+# the margin below are repaired, and the scripted ECO mends the rest against
+# sign-off's parasitics. The margin came in when that repair ran at a few
+# buffers a minute (q-route-2); the cause was the congestion of the clock
+# roots' double-spacing rule, and without it the stage found no hold miss
+# (q-route-4).
 ROUTE_HOLD_MARGIN := -0.2
 ROUTE_KEY := $(call key,/dev/null,$(CTS_KEY) hold margin $(ROUTE_HOLD_MARGIN))
 FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))

@@ -4,9 +4,12 @@
 # The buffers it adds must be legalized before the incremental route: left
 # where the repair put them, they overlapped their neighbours and detailed
 # routing kept the shorts to its last pass (runs top-f and top-g2).
+# Nets between two quadrant pins (the scan hops between quadrants) have no
+# cell of the top to size, and their 800 um of wire broke the slew limit at
+# the far end after extraction (run top-i), so long nets get repeaters too.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_helper
+repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -max_wire_length 500
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
