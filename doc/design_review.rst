@@ -200,40 +200,46 @@ is still open.
        structure). Quadrant tree at 300 um with long leaves split, top trunk
        of strong buffers 1,400 um apart on Metal4 and Metal5, a buffer after
        the test clock mux and after each root gate.
-     - clock-1 at the clock tree (estimate 3.80 to 4.50 ns); open until the
-       routed and extracted flat run
+     - clock-2: every ``clk_tdc`` sink between 3.91 and 4.39 ns at slow on
+       global-route estimates (top-g); top registers at a mean of 4.65 ns on
+       sign-off's extraction (top-i). Open until the flat run on both
+       extracted layouts
    * - C2
      - The top's own registers and the divided-clock gates were clocked 2 to
        3 ns ahead of the quadrants' registers (flat skew 3.28 ns, crossing
        skew 2.103 ns).
      - serious
      - Taps behind the root gates and at the hub, as long as the paths they
-       stand in for, with the divided gates tapped six stages early, set at
-       both corners.
-     - clock-1 (estimate, slow and fast); flat-2 gives the old structure's
-       figures; open until routed
+       stand in for. The clk_rd gate is tapped six stages early, every unit
+       clock gate and the clk_arr gate three.
+     - clock-2 (crossing partners within 0.23 ns at both corners, estimate);
+       top-i port-register skew 0.308 ns; open until the flat run
    * - C3
      - In ``shift`` the ring node shifted about 2.5 ns ahead of the rest
        (shift hold -0.761 ns, port skew 2.56 ns).
      - serious
      - A chain on the ring mux's ``scan_clk`` input as long as the trunk and
-       the hub tap; ``scan_en`` stays timed.
-     - clock-1 (ring 4.16 to 4.72 ns against 4.09 to 4.79 ns at slow);
-       open until routed
+       the hub tap, two stages longer since top-h; ``scan_en`` stays timed.
+     - top-i: shift hold met at every corner, ``scan_clk`` port skew
+       0.549 ns (limit 1.2 ns); fixed at the top, the flat shift run is open
    * - C4
      - 104 slew, 34 load and 2 fanout misses at the top, at antenna cells
        and hold buffers.
      - minor
-     - Repair margins of 20% on slew and 25% on load, and a second
-       electrical repair after hold repair and antennas at global route.
-     - top-f at global route; open until routed
+     - Margins of 50% on slew and load, repeaters on nets over 500 um, the
+       electrical repair legalized before detailed routing, tree roots over a
+       fanout of 8 split.
+     - top-i: 2 slew misses left on one scan hop between quadrant pins
+       (2.838 ns against 2.507 ns); top-j adds the repeaters; open
    * - C5
      - Quadrant setup -0.114 ns, 9 slew and 3 load misses, 42 clock pins at
        264 ps, 3 antenna nets in the signed-off layout.
      - serious
-     - Long clock leaves split (3 pins over 130 ps at the clock tree), the
-       same repair margins, antenna repair in the ECO (q-eco-3).
-     - q-cts-2 and q-route-2 (+0.019 ns at global route); open until routed
+     - Long clock leaves split, repair margins, antenna repair in the ECO,
+       no double-spacing rule on the clock roots.
+     - signoff-2: clocks, antenna, slew and load pass; setup -0.206 ns and
+       hold -0.024 ns on 2 endpoints each and 4 fanout misses on bank tree
+       roots remain open
    * - C6
      - The quadrant kept its own copy of the per-chain scan procedures, its
        flow SDC timed ``scan_en`` without a reference pin, and its
@@ -248,12 +254,12 @@ is still open.
      - minor
      - Run with ``patience = 4``. Two flat single-threaded parts ran over
        2 h 13 min without ending and were stopped.
-     - drc-2 (0 markers in 7 of 9 parts); open
+     - drc-2 (0 markers in 7 of 9 parts); not run on the rebuilt top; open
    * - C8
      - ``levels`` and ``record`` open.
      - minor
-     - Needs the rebuilt quadrant's whole run and ``--record`` runs.
-     - open
+     - The rebuilt quadrant's whole run is recorded with ``--record``.
+     - signoff-2 for the quadrant; the top's whole run is open
    * - C9
      - The specification planned 18,000 cells a quadrant.
      - minor

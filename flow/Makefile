@@ -122,7 +122,7 @@ quadrant-pictures:
 	REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_IMAGE=$(QUADRANT_OUT)/final_full.png QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_splash -no_settings -gui $(QUADRANT_DIR)/image.tcl > $(QUADRANT_OUT)/image_final.log 2>&1
 	python3 $(PROJECT_DIR)/scripts/png_palette.py $(QUADRANT_OUT)/final_full.png $(BUILD_DIR)/hze_quadrant_routed.png
-	REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_IMAGE=$(QUADRANT_OUT)/clock_full.png REPORT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_IMAGE=$(QUADRANT_OUT)/clock_full.png REPORT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_splash -no_settings -gui $(PROJECT_DIR)/scripts/clock_image.tcl > $(QUADRANT_OUT)/clock_image.log 2>&1
 	python3 $(PROJECT_DIR)/scripts/png_palette.py $(QUADRANT_OUT)/clock_full.png $(BUILD_DIR)/hze_quadrant_clock.png
 

@@ -37,6 +37,45 @@ antenna step, so the stock repair was kept.
      -
      - 202, 37 diodes; setup -0.451 ns after the diodes
 
+The stage then detailed-routed for 1 h 40 min and reached its twelfth pass
+with 149 violations, nearly all spacing misses and shorts on the tree
+builder's root nets (``clknet_0_*``), which carry a double-spacing rule by
+default, in the descriptor table's corner of the logic band (x 1,000 to
+1,200 um, y 300 to 500 um). The router had already dropped the rule from
+some roots to clear overflow at global route. The run was stopped.
+
+q-route-4 builds the same tree with ``-apply_ndr none``. Everything in the
+route stage became faster, since the rule had also congested global routing.
+
+.. list-table:: route stage, q-route-3 (8 threads) against q-route-4 (6 threads)
+   :header-rows: 1
+
+   * - Step
+     - q-route-3
+     - q-route-4
+   * - global route
+     - 236 s
+     - 28 s
+   * - ``repair_design``
+     - 842 s
+     - 13 s
+   * - setup repair, then hold past -0.2 ns
+     - 1,138 s, 2 hold misses left
+     - 9 s, no hold miss
+   * - setup after repair
+     - +0.019 ns
+     - +0.010 ns
+   * - detailed routing
+     - 149 violations at pass 12, stopped
+     - no violation at pass 5, then two antenna rounds, 32 min in all
+
+On sign-off's parasitics the routed quadrant starts its ECO at -0.86 ns of
+setup (TNS -22.51 ns) and -0.06 ns of hold. Sizing and pin swaps bring setup
+to +0.052 ns against the ECO's 0.05 ns margin, and 3 hold buffers bring hold
+to the 0.03 ns margin (run q-eco-4, 663 s on 12 threads, including the
+reroute of the touched nets and the antenna rounds, which left no
+violation).
+
 Top clock taps
 --------------
 
@@ -111,9 +150,90 @@ went in as well, with the clock chains spaced 12.96 um apart to leave room
 for it. top-g then routed with no violation in its third pass, in 299 s for
 global and detailed routing together on 6 threads.
 
+Top timing on sign-off's extraction
+-----------------------------------
+
+Three more top runs were timed by sign-off's logic, layout and timing groups,
+with the quadrant's timing views written from its clock-tree database (so
+paths through a quadrant are estimates) and without the quadrant's GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup, hold (ns)
+     - Electrical misses
+   * - top-g (trial copy on 3 threads)
+     - as above
+     - -1.14 at slow (record slice 3 from the result merge), -0.10 at fast on lane inputs
+     - not read
+   * - top-h
+     - repair margins of 0.8 ns setup and 0.2 ns hold, ring chain two stages longer
+     - -0.240 (6 endpoints), +0.024
+     - 52 slew at antenna cells beside quadrant inputs, 19 load at slice outputs, 4 fanout of 16 on quadrant-tap tree roots
+   * - top-i
+     - tree roots over a fanout of 8 split, slew and load margins 50%
+     - +0.545, +0.082 (both modes, all corners)
+     - 2 slew, 2.838 ns against 2.507 ns, on ``quad_scan[11]``, a scan hop from ``u_quad0`` to ``u_quad1`` with no top cell on it
+
+In top-i the port-register skew is 0.308 ns at slow in ``func`` (limit
+0.5 ns) and 0.549 ns for ``scan_clk`` in ``shift`` (limit 1.2 ns), and the
+``clocks`` check passes. top-j adds repeaters on nets over 500 um after
+global route, for that scan hop. It was built on the rebuilt quadrant's
+views and is timed in the sign-off records that follow.
+
+Sign-off of the rebuilt levels
+------------------------------
+
+The quadrant's whole run on its ECO'd layout (signoff-2, ``1d390b6``,
+recorded with ``--record``, 25 min on 8 threads for its slowest check, the
+DRC) gives ``SIGNOFF FAIL`` with 24 checks passing. From its report::
+
+    FAIL  antenna      1 of 2 items passed   (pending row stale, removed)
+    OPEN  electrical   13 of 19 items passed (4 fanout of 16 on history_clk tree roots)
+    OPEN  slack        35 of 42 items passed (setup -0.20612 ns, hold -0.024166 ns)
+    FAIL  clocks       10 of 11 items passed (pending row stale, removed)
+    FAIL  gatesim      22 of 24 items passed (test=allocate from seed2 and ones)
+    PASS  drc          3 of 3 items passed, 1503 s
+    PASS  lvs, routing, power (16.21 mW), ir (0.036%), mutants, coverage, bench
+
+The setup misses are inside lane 2 (``head_zone`` to ``lookup_start``),
+where the ECO had met its own 0.05 ns margin before it rerouted the nets it
+touched. The hold misses are scan inputs of the descriptor table. The
+gate-level failure has not been looked into. It is the first whole run
+after the bench's power-up ``div_sync`` pulse moved eight edges into the
+reset, and the RTL passes every run.
+
+The top was then built again on the rebuilt quadrant's clock-tree views,
+with repeaters on nets over 500 um, and its ECO ran against sign-off's
+parasitics (top-j). Sign-off's logic, layout, timing and LVS groups, with
+the quadrant's views from signoff-2, pass slack (+0.123 ns setup,
++0.059 ns hold over both modes and all corners), clocks (port-register skew
+0.245 ns in ``func``, 0.258 ns for ``scan_clk``), electrical, antenna,
+power (9.45 mW), IR drop (0.084%) and routing. ``macros`` fails because the
+top was laid out on the quadrant's abstract from its clock-tree database,
+whose obstructions differ from the routed one, and ``lvs`` cannot take the
+quadrant as clean while its own run fails.
+
+Idle power on clock-tree netlists (idle-power-3)
+-----------------------------------------------
+
+In idle-power-2 the replay left the hub's phase counter unknown, because the
+bench's only ``div_sync`` pulse of its power-up reset was captured on the
+reset's first edge, before the hub's own synchronizer showed the reset. The
+bench now places that pulse eight edges into the reset, as its other resets
+already did, and the interface states the rule. On netlists written from
+both levels' clock-tree databases, with pin loads and no wires, the report
+reads 139.337 mW at full load and 4.859 mW idle (3.49%, limit 15%), with
+99.5% of flops gated. The replay matched the RTL on all 25,463 ``clk_tdc``
+samples, and no root-gate enable was unknown. It is an estimate until it
+runs on the final netlists with their parasitics.
+
 What is not checked here
 ------------------------
 
-The figures above come from global-route estimates, not extraction. Shift
-mode on top-g's global route still has -0.05 ns of hold on ``ring_out_valid``
-at the fast corner.
+The tap figures come from global-route estimates. The flat timing and
+crossing-skew scripts, the top's DRC, its function group and its whole run,
+the scan flush of the rebuilt top, the idle-power report on the final
+netlists and ``make handoff`` were not run on these layouts.

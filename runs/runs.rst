@@ -244,14 +244,34 @@ and are estimates.
      - 
      - 
    * - q-route-4
-     - ``8ef1bf0`` and the clock rule left off
-     - clock tree with no double-spacing rule, route; unfinished at landing (5,703 violations after the router's first pass, against 31,041 in q-route-3)
-     - -0.43 (clock tree)
+     - ``71966de``
+     - clock tree with no double-spacing rule, route in 2,177 s on 6 threads
+     - +0.010 (global route)
      - 
-     - +0.02 (clock tree)
+     - met (global route)
+     - 0
+     - 0 (router)
+     - 43,753
+     - 
+   * - q-eco-4
+     - ``71966de``
+     - timing ECO against sign-off's parasitics, 663 s
+     - -0.86 before, +0.052 after (ECO's own figure)
+     - -22.51 before
+     - -0.06 before, 3 hold buffers
+     - 
+     - 0 (router)
      - 
      - 
-     - 
+   * - signoff-2
+     - ``1d390b6``
+     - whole sign-off run of the ECO'd quadrant, ``--record``; SIGNOFF FAIL, 24 checks pass
+     - -0.206 (2 endpoints)
+     - -0.225
+     - -0.024 (2 endpoints)
+     - 0
+     - clean (DRC and LVS)
+     - 43,753
      - 
    * - top-g1
      - ``f861327``
@@ -281,6 +301,36 @@ and are estimates.
      - +0.024
      - 0
      - 0 (router)
+     - 
+     - 
+   * - top-i
+     - ``71966de``
+     - tree roots over a fanout of 8 split, 50% slew and load margins; sign-off's logic, layout and timing groups on the quadrant's clock-tree views
+     - +0.545
+     - 0
+     - +0.082
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - top-j
+     - ``1d390b6``
+     - repeaters on nets over 500 um, on the rebuilt quadrant's views, timing ECO; sign-off's logic, layout, timing and LVS groups on signoff-2's views
+     - +0.123
+     - 0
+     - +0.059
+     - 0
+     - 0 (router)
+     - 3,576
+     - 
+   * - idle-power-3
+     - ``f3dc3af``
+     - idle-power report on netlists written from both levels' clock-tree databases, no wires
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
      - 
    * - drc-2

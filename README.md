@@ -13,21 +13,28 @@ register-ring node.
 
 ![Routed quadrant](runs/hze_quadrant_routed.png)
 
-*The routed quadrant (run q-route-1): two SRAMs along the north edge with
-pins facing south, two mirrored along the south edge, the logic band between
-them under the TopMetal1 supply straps, and every pin in the north gap.*
+*The routed quadrant after its timing ECO (run q-eco-4): two SRAMs along the
+north edge with pins facing south, two mirrored along the south edge, the
+logic band between them under the TopMetal1 supply straps, and every pin in
+the north gap. Its clock nets are in `runs/hze_quadrant_clock.png`, and the
+top's clock structure along its strip in `runs/hze_top_clock.png`.*
 
-**Status: not signed off.** Both levels have been laid out to GDS and had a
-whole `signoff` run in both modes (runs signoff-1 and top-e, commit `de998bc`);
-neither gave `SIGNOFF PASS`. Those layouts miss their clock targets because
-the top's registers were clocked 2 to 3 ns ahead of the quadrants'. Commit
-`256e85e` rebuilds the clock structure of both levels to one insertion
-budget. At the clock-tree stage, which gives estimates, every `clk_tdc` sink
-lies between 3.80 and 4.50 ns at the slow corner, against 2.93 to 6.40 ns on
-top-e's routed layout (runs clock-1 and flat-2). The rebuilt levels reached
-global route (q-route-2, top-f) but have not been routed to the end,
-extracted or signed off yet, so the figures of the last sign-off runs below
-still stand. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels were rebuilt to one clock structure
+(`256e85e`, with the top's gate taps from `f3dc3af`) and routed again at
+`1d390b6`. The quadrant's whole sign-off run on its ECO'd layout (signoff-2)
+gives `SIGNOFF FAIL`: 24 checks pass, among them DRC, LVS, routing, antenna,
+clocks, power and IR drop. Open are setup -0.206 ns and hold -0.024 ns on 2
+endpoints each, 4 fanout misses on clock tree roots, and one bench run that
+fails on the gate-level netlists from two of its starting states. Its
+antenna and clocks checks failed only on pending rows that they had made
+stale, which are now removed. The rebuilt top (top-j) routes with no
+violation and, run on the quadrant's sign-off views without its DRC and the
+function group, meets setup (+0.123 ns) and hold (+0.059 ns) in both modes
+at every corner, with no slew, load or fanout miss and port-register skew
+of 0.245 ns. Its LVS and `levels` wait for a passing quadrant run, and its
+`macros` check finds that it was laid out on an earlier abstract of the
+quadrant. No whole run of the rebuilt top has been made. Every miss stands
+in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -39,30 +46,31 @@ or a failing test.
 ## Targets and results
 
 Figures are from the runs named, on the commits given in `runs/runs.rst`.
-Signed-off figures are from the whole sign-off runs of the quadrant after its
-timing ECO (signoff-1, q-eco-2, `e3ad4d5`) and of the top (top-e, `de998bc`).
-Figures marked *estimate* are from the clock-tree stage of `256e85e` with
-placement parasitics (run clock-1).
+The rebuilt quadrant's figures are from its whole sign-off run signoff-2
+(commit `1d390b6`). The rebuilt top's are from top-j (`1d390b6`), sign-off's logic, layout,
+timing and LVS groups on the quadrant's views from signoff-2; no whole run
+of the rebuilt top has been made. Figures marked *estimate* are
+from global-route parasitics (run clock-2). Older figures name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | -0.114 ns, 2 endpoints; rebuilt quadrant +0.019 ns at global route (flow estimate) | signoff-1, q-route-2 |
-| Quadrant hold, slow and fast | 0 ns | met | q-eco-2 |
-| Top setup and hold, both modes and corners | 0 ns | func setup -1.404 ns at slow, func hold -0.019 ns at fast, shift hold -0.761 ns (-1.849 ns on `ring_out`); rebuilt top -0.021 ns setup at global route (flow estimate) | top-e, top-f |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | -0.206 ns on 2 endpoints | signoff-2 |
+| Quadrant hold, every corner | 0 ns | -0.024 ns on 2 scan inputs at fast | signoff-2 |
+| Top setup and hold, both modes and corners | 0 ns | setup +0.123 ns, hold +0.059 ns | top-j |
 | Quadrant size | 36,000 cells, 1.5 times allowed | 43,753 logic cells | q-route-1 |
-| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,616 um2 and 10,031,346 um2 | q-place-5, top-e |
+| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,616 um2 and 10,031,346 um2 | signoff-2, top-j |
 | Quadrant starting utilization | 53% | 53.2% | q-place-5, floorplan check of `256e85e` |
 | Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | bench-mutants (`test=workload`) |
 | Coverage | 90% of lines and branches | top 99.42% / 99.01%, quadrant 99.78% / 99.72% | bench-mutants |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 / 18, quadrant 29 / 18 | bench-mutants, after the lane model |
-| Skew within each domain | 0.6 ns | flat `clk_tdc` 3.16 ns at slow; estimate 0.70 ns | flat-2, clock-1 |
-| Insertion delay | 5.1 ns | 6.40 ns at slow; estimate 4.50 ns | flat-2, clock-1 |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | `clk_tdc` to `clk_rd` 1.068 ns at slow, 0.431 ns at fast | flat-2 |
-| Idle standard-cell power | 15% of full load | 1.62% on the placed quadrant (estimate); no valid figure on final netlists | idle-power-1, idle-power-2 |
-| Flops behind clock gates | 90% | 99.5% | idle-power-1 |
-| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.043% | signoff-1, top-d |
-| DRC and LVS | clean | quadrant clean; top LVS clean, top DRC 0 markers in 7 of 9 parts, two flat extra-rule parts unfinished after 2 h 13 min | signoff-1, top-e, drc-2 |
-| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops, top 8 chains of 3,106 to 3,279 flops (25,047) shift cleanly | signoff-1, top-e |
+| Skew within each domain | 0.6 ns | estimate 0.48 ns at slow, 0.42 ns at fast; top port-register skew 0.245 ns (limit 0.5) | clock-2, top-j |
+| Insertion delay | 5.1 ns | estimate 4.39 ns at slow; top registers at a mean of 4.29 ns, latest 4.54 ns, on extraction | clock-2, top-j |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | estimate within 0.23 ns at both corners | clock-2 |
+| Idle standard-cell power | 15% of full load | 3.49% on the clock-tree netlists without wires (estimate) | idle-power-3 |
+| Flops behind clock gates | 90% | 99.5% | idle-power-3 |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.036%, top 0.084% | signoff-2, top-j |
+| DRC and LVS | clean | quadrant DRC (3 parts, 25 min) and LVS clean; top LVS not judged on the rebuilt layout, which needs a passing quadrant run, and its DRC not run (top-e: LVS clean, DRC 0 markers in 7 of 9 parts) | signoff-2, top-e, drc-2 |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops; top 8 chains of 3,106 to 3,279 flops (25,047) on top-e | signoff-1, top-e |
 
 ## Tools
 
@@ -93,7 +101,8 @@ Other targets:
 | `make quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-final` | the quadrant flow, stage by stage |
 | `make quadrant-eco` | timing ECO on the routed quadrant, against sign-off's parasitics |
 | `make quadrant-signoff`, `quadrant-eco-parasitics`, `quadrant-views` | the quadrant's whole sign-off run; parasitics of the ECO'd layout, then its LEF and Liberty, one corner a session |
-| `make top-final`, `top-signoff` | the top flow on the quadrant's views to GDS, and its sign-off run |
+| `make top-final`, `top-eco`, `top-signoff` | the top flow on the quadrant's views to GDS, its timing ECO against sign-off's parasitics, and its sign-off run |
+| `make quadrant-pictures` | pictures of the ECO'd quadrant and of its clock nets |
 | `make scan-flush-quadrant`, `scan-flush-top` | scan shift through every chain of the routed netlists |
 | `make four-state` | no output of `hze_top` unknown after reset, in Icarus |
 | `make flat-timing`, `crossing-skew` | flat timing of both levels, and insertion, skew and crossing skew |
@@ -129,29 +138,37 @@ when the contents of its inputs change.
 
 The main open items, each in `signoff/pending` with its figure:
 
-- Route, extract and sign off the rebuilt levels of `256e85e`. The
-  quadrant's global-route stage took over two hours with the new repair
-  margins (run q-route-2) and was stopped; the top reached detailed routing
-  (run top-f). Their clock-tree databases are the starting point.
-- Clock targets on the routed layout: insertion, skew within `clk_tdc` and
-  crossing skew are met only as estimates (clock-1), and the top's own trees
-  still spread 0.6 to 0.7 ns at the slow corner, so the skew estimate is
-  0.70 ns against 0.6 ns.
-- The top's DRC verdict: two extra-rule parts run flat on one thread and did
-  not end in 2 h 13 min (drc-2) nor in 2.5 h (top-c).
-- Idle power on the final netlists has no valid figure (idle-power-2): the
-  bench's only `div_sync` pulse comes in the cycle where `rst_n` falls, and
-  the hub loads its phase counter only once its reset synchronizer shows the
-  reset, so the counter and the root-gate enables stay unknown in the
-  netlist replay. The interface asks only for a pulse during each `rst_n`
-  assertion, so a pulse in the first cycles of a reset is a known weakness
-  of the frozen RTL.
-- `levels` and `record` at the top wait for the rebuilt quadrant's whole run
-  and `--record` runs of both levels.
+- The rebuilt top's whole sign-off run, with its DRC. Two flat,
+  single-threaded parts of the kit's extra rules did not end in 2 h 13 min
+  on top-e's layout (drc-2) nor in 2.5 h (top-c). `levels` and `record` at
+  the top wait for that run.
+- Quadrant setup -0.206 ns and hold -0.024 ns on 2 endpoints each, after one
+  ECO pass that sized against the parasitics from before the ECO
+  (signoff-2). A second pass on the ECO'd layout's own parasitics is the
+  next step.
+- Quadrant fanout: the roots of the banks' `history_clk` trees drive 16 leaf
+  buffers (limit 8). The top splits such nets after its tree; the
+  quadrant's tree stage does not yet.
+- The quadrant's gate-level bench fails `test=allocate` from seed 2 and
+  from all ones (signoff-2), not yet diagnosed; the RTL passes.
+- The top must be laid out again on the routed quadrant's abstract
+  (`build/views`) for its `macros` check.
+- Flat timing, insertion and crossing skew of both extracted levels
+  together, the idle-power report on the final netlists, the scan flush of
+  the rebuilt top and `make handoff` on the rebuilt layouts have not been
+  run. The clock figures above are estimates and top-level figures.
 - Mutant survivors that no port can see (root gates held open, a counter's
   gate enable stuck at 1, two valid bits without reset, the zero-peak
   constant); each is listed in `runs/bench-mutants.rst` with its reason.
-- The top's hand-off views written by `make handoff` have no timing arcs on
-  `res_*`, `res_ready` and `win_*`, because `clk_rd` and `clk_arr` are made
-  inside the block, and its SDCs source the sign-off tool's `sdc.tcl`
+- The top's hand-off views have no timing arcs on `res_*`, `res_ready`,
+  `win_*` and three `scan_out` pins, and `win_clk` gets an arc from itself:
+  the timing model ties an output arc only to a port that defines the
+  launching clock, and `clk_rd` and `clk_arr` are defined on clock gates
+  inside the block. Declaring only `clk_tdc` in the session that writes the
+  view gives 441 of 448 pins arcs, but the chip would then need multicycle
+  paths of 2 and 4 on those pins, which is a decision about the hand-off.
+  Both levels' SDCs also source the sign-off tool's `sdc.tcl`
   (`doc/integration.rst`).
+- Known code duplication: `flow/hze_top/quadrant_views.tcl` repeats part of
+  `flow/lib/views.tcl`, and the clock-net split of `flow/hze_top/post_cts.tcl`
+  repeats the long-leaf split of `flow/hze_quadrant/clock_post.tcl`.
