@@ -200,10 +200,8 @@ is still open.
        structure). Quadrant tree at 300 um with long leaves split, top trunk
        of strong buffers 1,400 um apart on Metal4 and Metal5, a buffer after
        the test clock mux and after each root gate.
-     - clock-2: every ``clk_tdc`` sink between 3.91 and 4.39 ns at slow on
-       global-route estimates (top-g); top registers at a mean of 4.65 ns on
-       sign-off's extraction (top-i). Open until the flat run on both
-       extracted layouts
+     - flat-3: insertion 4.768 ns at slow, fixed; ``clk_tdc`` skew 0.842 ns
+       at slow (0.405 ns at fast) is open, mostly inside the quadrant's tree
    * - C2
      - The top's own registers and the divided-clock gates were clocked 2 to
        3 ns ahead of the quadrants' registers (flat skew 3.28 ns, crossing
@@ -212,8 +210,8 @@ is still open.
      - Taps behind the root gates and at the hub, as long as the paths they
        stand in for. The clk_rd gate is tapped six stages early, every unit
        clock gate and the clk_arr gate three.
-     - clock-2 (crossing partners within 0.23 ns at both corners, estimate);
-       top-i port-register skew 0.308 ns; open until the flat run
+     - flat-3: crossing skew 0.095 to 0.276 ns except ``clk_rd`` to
+       ``clk_tdc`` at slow, 0.394 ns, open; top-j port-register skew 0.245 ns
    * - C3
      - In ``shift`` the ring node shifted about 2.5 ns ahead of the rest
        (shift hold -0.761 ns, port skew 2.56 ns).

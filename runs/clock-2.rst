@@ -216,6 +216,25 @@ top was laid out on the quadrant's abstract from its clock-tree database,
 whose obstructions differ from the routed one, and ``lvs`` cannot take the
 quadrant as clean while its own run fails.
 
+Flat clocks (flat-3)
+--------------------
+
+``make crossing-skew`` on signoff-2's and top-j's extracted layouts, with
+the top's parasitics from its partial run::
+
+    slow  clk_tdc  24803 sinks  early min 3.546  late max 4.768  skew 0.842  FAIL
+          clk_tdc to clk_rd 0.269  clk_rd to clk_tdc 0.394 FAIL
+          clk_tdc to clk_arr 0.276  clk_arr to clk_tdc 0.185
+    fast  clk_tdc  skew 0.405  PASS; crossings 0.095 to 0.248  PASS
+
+Insertion now meets 5.1 ns with 0.33 ns to spare, against 6.40 ns in flat-2.
+At slow the quadrants' registers spread from 3.93 to 4.67 ns by themselves,
+with the lane FIFO rows earliest, against 1.55 to 2.03 ns from the pin
+(0.48 ns) that the clock-tree stage estimated. The top's registers sit at
+4.25 to 4.77 ns. The quadrant's tree is now the larger part of the skew.
+Flat setup is -0.206 ns at slow, the quadrant's own lane path, and flat hold
+-0.022 ns at fast.
+
 Idle power on clock-tree netlists (idle-power-3)
 -----------------------------------------------
 

@@ -323,6 +323,16 @@ and are estimates.
      - 0 (router)
      - 3,576
      - 
+   * - flat-3
+     - ``1d390b6``
+     - flat ``func`` timing and clock report of signoff-2 and top-j's extracted layouts, slow and fast
+     - -0.206
+     - -0.899
+     - -0.022 at fast
+     - 
+     - 
+     - 
+     - 
    * - idle-power-3
      - ``f3dc3af``
      - idle-power report on netlists written from both levels' clock-tree databases, no wires

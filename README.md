@@ -33,8 +33,11 @@ function group, meets setup (+0.123 ns) and hold (+0.059 ns) in both modes
 at every corner, with no slew, load or fanout miss and port-register skew
 of 0.245 ns. Its LVS and `levels` wait for a passing quadrant run, and its
 `macros` check finds that it was laid out on an earlier abstract of the
-quadrant. No whole run of the rebuilt top has been made. Every miss stands
-in `signoff/pending` with its figure.
+quadrant. Flat, on both extracted layouts (flat-3), insertion is 4.768 ns against
+5.1 ns, and every clock target is met at the fast corner. At the slow one
+`clk_tdc` skew is 0.842 ns against 0.6 ns and one crossing direction 0.394 ns
+against 0.3 ns. No whole run of the rebuilt top has been made. Every miss
+stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -63,9 +66,9 @@ from global-route parasitics (run clock-2). Older figures name their run.
 | Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | bench-mutants (`test=workload`) |
 | Coverage | 90% of lines and branches | top 99.42% / 99.01%, quadrant 99.78% / 99.72% | bench-mutants |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 / 18, quadrant 29 / 18 | bench-mutants, after the lane model |
-| Skew within each domain | 0.6 ns | estimate 0.48 ns at slow, 0.42 ns at fast; top port-register skew 0.245 ns (limit 0.5) | clock-2, top-j |
-| Insertion delay | 5.1 ns | estimate 4.39 ns at slow; top registers at a mean of 4.29 ns, latest 4.54 ns, on extraction | clock-2, top-j |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | estimate within 0.23 ns at both corners | clock-2 |
+| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.842 ns at slow, 0.405 ns at fast; top port-register skew 0.245 ns (limit 0.5) | flat-3, top-j |
+| Insertion delay | 5.1 ns | 4.768 ns at slow (flat) | flat-3 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.394 ns from `clk_rd` to `clk_tdc`, 0.185 to 0.276 ns in the other directions; fast 0.095 to 0.248 ns | flat-3 |
 | Idle standard-cell power | 15% of full load | 3.49% on the clock-tree netlists without wires (estimate) | idle-power-3 |
 | Flops behind clock gates | 90% | 99.5% | idle-power-3 |
 | Static IR drop | 2% quadrant, 1% top | quadrant 0.036%, top 0.084% | signoff-2, top-j |
@@ -153,10 +156,14 @@ The main open items, each in `signoff/pending` with its figure:
   from all ones (signoff-2), not yet diagnosed; the RTL passes.
 - The top must be laid out again on the routed quadrant's abstract
   (`build/views`) for its `macros` check.
-- Flat timing, insertion and crossing skew of both extracted levels
-  together, the idle-power report on the final netlists, the scan flush of
-  the rebuilt top and `make handoff` on the rebuilt layouts have not been
-  run. The clock figures above are estimates and top-level figures.
+- Flat clocks on both extracted layouts (flat-3, `func`): insertion is within
+  5.1 ns, but `clk_tdc` skew is 0.842 ns at slow against 0.6 ns, mostly the
+  quadrant's own tree (3.93 to 4.67 ns, lane FIFO rows earliest), and
+  `clk_rd` to `clk_tdc` crossing skew is 0.394 ns at slow against 0.3 ns.
+  Everything passes at the fast corner.
+- The flat run in `shift`, the idle-power report on the final netlists, the
+  scan flush of the rebuilt top and `make handoff` on the rebuilt layouts
+  have not been run.
 - Mutant survivors that no port can see (root gates held open, a counter's
   gate enable stuck at 1, two valid bits without reset, the zero-peak
   constant); each is listed in `runs/bench-mutants.rst` with its reason.
