@@ -70,16 +70,22 @@ quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-report quadra
 QUADRANT_BASE := $(BUILD_DIR)/signoff/hze_quadrant.base
 PARASITICS_KEY = $(shell cat $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/base/6_final.odb \
   signoff/hze_quadrant.toml signoff/hze_quadrant.limits.toml | sha256sum | cut -c1-16)
-quadrant-parasitics: quadrant-final
-	@if [ "$$(cat $(QUADRANT_BASE).key 2>/dev/null)" = "$(PARASITICS_KEY)" ] && \
-	  ls $(QUADRANT_BASE)/parasitics/*.spef > /dev/null 2>&1; then \
-	  echo "hze_quadrant parasitics: up to date"; \
+# $(call base_parasitics,DESIGN,FOLDER,KEY) extracts sign-off's parasitics
+# of a level's final database before its ECO, unless FOLDER has them for KEY
+define base_parasitics
+	@if [ "$$(cat $(2).key 2>/dev/null)" = "$(3)" ] && \
+	  ls $(2)/parasitics/*.spef > /dev/null 2>&1; then \
+	  echo "$(1) parasitics: up to date"; \
 	else \
-	  rm -f $(QUADRANT_BASE).key && \
-	  signoff run signoff/hze_quadrant.toml -D variant=base -j $(THREADS) --only parasitics \
-	    --out $(QUADRANT_BASE) && \
-	  echo "$(PARASITICS_KEY)" > $(QUADRANT_BASE).key; \
+	  rm -f $(2).key && \
+	  signoff run signoff/$(1).toml -D variant=base -j $(THREADS) --only parasitics \
+	    --out $(2) && \
+	  echo "$(3)" > $(2).key; \
 	fi
+endef
+
+quadrant-parasitics: quadrant-final
+	$(call base_parasitics,hze_quadrant,$(QUADRANT_BASE),$(PARASITICS_KEY))
 
 quadrant-eco: quadrant-parasitics
 	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
@@ -160,15 +166,7 @@ TOP_BASE := $(BUILD_DIR)/signoff/hze_top.base
 TOP_PARASITICS_KEY = $(shell cat $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/base/6_final.odb \
   signoff/hze_top.toml signoff/hze_top.limits.toml | sha256sum | cut -c1-16)
 top-parasitics: top-final
-	@if [ "$$(cat $(TOP_BASE).key 2>/dev/null)" = "$(TOP_PARASITICS_KEY)" ] && \
-	  ls $(TOP_BASE)/parasitics/*.spef > /dev/null 2>&1; then \
-	  echo "hze_top parasitics: up to date"; \
-	else \
-	  rm -f $(TOP_BASE).key && \
-	  signoff run signoff/hze_top.toml -D variant=base -j $(THREADS) --only parasitics \
-	    --out $(TOP_BASE) && \
-	  echo "$(TOP_PARASITICS_KEY)" > $(TOP_BASE).key; \
-	fi
+	$(call base_parasitics,hze_top,$(TOP_BASE),$(TOP_PARASITICS_KEY))
 
 top-eco: top-parasitics
 	$(MAKE) -C flow -f top.mk $@ TOP_CORES=$(THREADS)
