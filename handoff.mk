@@ -25,7 +25,7 @@ HANDOFF_INPUTS = $(HANDOFF_QUADRANT_RUN)/6_final.gds $(HANDOFF_TOP_RUN)/6_final.
   $(foreach level,$(HANDOFF_QUADRANT_SIGNOFF) $(HANDOFF_TOP_SIGNOFF), \
     $(level)/layout/final.v $(level)/layout/final.pg.v \
     $(foreach corner,$(KIT_CORNERS),$(level)/parasitics/$(corner).spef)) \
-  $(HANDOFF_TOP_SIGNOFF)/layout/final.odb \
+  $(HANDOFF_QUADRANT_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/layout/final.odb \
   $(foreach corner,slow fast,$(FLAT_CLOCKS_DIR)/func_$(corner).log $(FLAT_CLOCKS_DIR)/func_$(corner).sinks.csv \
     $(FLAT_CLOCKS_DIR)/func_$(corner).crossings.csv) \
   $(POWER_DIR)/idle_power.rpt
@@ -62,7 +62,7 @@ END {
 }
 endef
 
-.PHONY: handoff handoff-inputs handoff-views handoff-clocks handoff-reports handoff-collect
+.PHONY: handoff handoff-inputs handoff-views handoff-sdc handoff-clocks handoff-reports handoff-collect
 
 handoff: handoff-collect
 
@@ -93,6 +93,33 @@ handoff-views: handoff-inputs
 	    || { echo "handoff: the top's $$corner view failed, see $(HANDOFF_WORK)/views/$$corner.log"; exit 1; }; \
 	  if grep -q '^\[ERROR' $(HANDOFF_WORK)/views/$$corner.log; then \
 	    echo "handoff: errors in $(HANDOFF_WORK)/views/$$corner.log"; exit 1; fi; \
+	done
+
+# SDC of each level, mode and corner with every port budget's reference
+# register named, written on the final layout with that corner's
+# parasitics, as sign-off reads it, so that the files need nothing but
+# themselves (flow/lib/handoff_sdc.tcl). The register nearest the mean
+# arrival differs between corners, hence a file for each.
+HANDOFF_SDC_SCRIPT := $(PROJECT_DIR)/flow/lib/handoff_sdc.tcl
+handoff-sdc: handoff-inputs
+	mkdir -p $(HANDOFF_WORK)/sdc
+	for corner in slow typ fast; do \
+	  $(VIEW_KITS); \
+	  for level in hze_quadrant hze_top; do \
+	    case $$level in \
+	      hze_quadrant) run=$(HANDOFF_QUADRANT_SIGNOFF); libs="$(VIEW_CELLS)_$$kit.lib $(VIEW_SRAM)_$$sram.lib";; \
+	      *) run=$(HANDOFF_TOP_SIGNOFF); libs="$(VIEW_CELLS)_$$kit.lib $(VIEW_SRAM)_$$sram.lib $(HANDOFF_QUADRANT_VIEWS)/hze_quadrant_$$corner.lib";; \
+	    esac; \
+	    for mode in func shift; do \
+	      log=$(HANDOFF_WORK)/sdc/$$level.$$mode.$$corner.log; out=$(HANDOFF_DIR)/$$level/$$level.$$mode.$$corner.sdc; \
+	      SDC_LEVEL=$$level SDC_MODE=$$mode SDC_ODB=$$run/layout/final.odb SDC_LIBERTY="$$libs" \
+	      SDC_SPEF=$$run/parasitics/$$kit.spef SDC_IN=$(PROJECT_DIR)/constraints/$$level.$$mode.sdc SDC_OUT=$$out \
+	      $(HANDOFF_PIN) openroad -no_splash -exit $(HANDOFF_SDC_SCRIPT) > $$log 2>&1 \
+	        || { echo "handoff: the $$level $$mode $$corner SDC failed, see $$log"; exit 1; }; \
+	      if grep -q '^\[ERROR' $$log; then echo "handoff: errors in $$log"; exit 1; fi; \
+	      if [ ! -s $$out ]; then echo "handoff: no SDC from $$log"; exit 1; fi; \
+	    done; \
+	  done; \
 	done
 
 # Clock insertion of each level at slow and fast. The top's functional mode
@@ -148,7 +175,7 @@ handoff-reports: handoff-clocks
 	    echo; echo "corner $$label"; sed 's/^/  /' $(FLAT_CLOCKS_DIR)/func_$$corner.log; \
 	  done; } > $(HANDOFF_DIR)/hze_top/hze_top_crossing_skew.rpt
 
-handoff-collect: handoff-views handoff-reports
+handoff-collect: handoff-views handoff-sdc handoff-reports
 	@list=$(HANDOFF_WORK)/list.tsv; \
 	row() { printf '%s\t%s\t%s\n' "$$1" "$$2" "$$3" >> $$list; }; \
 	: > $$list; \
@@ -165,7 +192,10 @@ handoff-collect: handoff-views handoff-reports
 	  row $$level/$$level.v $$run/layout/final.v $$run; \
 	  row $$level/$$level.pg.v $$run/layout/final.pg.v $$run; \
 	  for corner in $(KIT_CORNERS); do row $$level/$${level}_$$corner.spef $$run/parasitics/$$corner.spef $$run; done; \
-	  for mode in func shift; do row $$level/$$level.$$mode.sdc $(PROJECT_DIR)/constraints/$$level.$$mode.sdc checkout; done; \
+	  for mode in func shift; do \
+	    for corner in slow typ fast; do row $$level/$$level.$$mode.$$corner.sdc $(HANDOFF_DIR)/$$level/$$level.$$mode.$$corner.sdc $(HANDOFF_WORK)/sdc; done; \
+	    row $$level/$$level.$$mode.source.sdc $(PROJECT_DIR)/constraints/$$level.$$mode.sdc checkout; \
+	  done; \
 	  row $$level/$${level}_clock_insertion.rpt $(HANDOFF_DIR)/$$level/$${level}_clock_insertion.rpt $(HANDOFF_WORK)/clocks/$$level; \
 	done; \
 	row hze_top/hze_top_crossing_skew.rpt $(HANDOFF_DIR)/hze_top/hze_top_crossing_skew.rpt $(FLAT_CLOCKS_DIR); \

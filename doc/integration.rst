@@ -366,8 +366,11 @@ names every missing or stale input rather than hand off an incomplete set.
      - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``, ``NAME_fast_1p32V_m40C.spef``
      - each level's sign-off run
    * - constraints
-     - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - ``constraints/``
+     - ``NAME.MODE.CORNER.sdc`` for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``; ``NAME.MODE.source.sdc``
+     - the SDCs of ``constraints/`` read on the final layout with that corner's parasitics and written back by
+       ``write_sdc`` (``flow/lib/handoff_sdc.tcl``), so that each port budget names its reference register and the
+       file needs nothing else; the register nearest the mean arrival differs between corners, hence a file for
+       each. The ``.source.sdc`` files are the checkout's own, which source the sign-off tool's procedures
    * - clocks
      - ``NAME_clock_insertion.rpt``
      - earliest and latest arrival of each clock at its registers, slow and fast, both modes
@@ -390,9 +393,10 @@ Open items
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the
   block. Until the views carry them, the chip must time those ports from the
   block's netlist, parasitics and SDC.
-* The SDCs source the sign-off tool's procedures (``/opt/signoff/sdc.tcl``) for
-  the mean arrival at the port registers. The chip needs a written-out copy
-  without it.
+* The project's SDCs source the sign-off tool's procedures
+  (``/opt/signoff/sdc.tcl``) for the mean arrival at the port registers. The
+  hand-off's ``NAME.MODE.CORNER.sdc`` files are written out on the final
+  layout, one for each corner, and need no such file.
 * The TopMetal2 straps stop 4.80 um inside the die edge. Whether the chip or
   the block extends them to the edge is not agreed yet.
 * The SRAMs' power is not in the power figures, and the chip's IR-drop
