@@ -463,6 +463,46 @@ and are estimates.
      - clean (main rules and LVS)
      - 43,753
      - 
+   * - release-t-1
+     - ``47de32c``
+     - ``signoff run --release`` of the top on top-o, started beside top-signoff-2; SIGNOFF FAIL on ``record`` alone (no row for the top in ``runs/signoff.csv`` yet), the 30 other checks pass, extra DRC rules left out above 10,000 cells
+     - all met
+     - 0
+     - all met
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
+   * - flat-5
+     - ``47de32c``
+     - flat timing and clocks of signoff-4 and top-signoff-2 (the layout of top-o again); figures equal to flat-4
+     - -0.146 (func, scan_out[7])
+     - -0.146
+     - -0.099 (shift, slow)
+     - 
+     - 
+     - 
+     - 
+   * - idle-power-5
+     - ``47de32c``
+     - idle power on the same netlists with typical-corner parasitics, 644 s: 3.91% (5.991 of 153.377 mW), 99.5% gated
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - q-cts-bl
+     - ``42ee445``
+     - trial: the quadrant's clock tree stage again on q-place-5's placement with ``-balance_levels`` added; the tool calls it obsolete and the tree comes out the same (``clk_tdc`` 1.472 to 1.929 ns at slow, placement parasitics)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -489,3 +529,4 @@ Records
    reports-2
    clock-2
    clock-3
+   release-1
