@@ -109,6 +109,60 @@ and the tree comes out the same as the base's ``4_cts.odb`` (1.472 to
 1.929 ns, 0.457 ns, every sink's arrival equal), so the flag changed
 nothing, and the stage repeats from the same placement.
 
+q-bal-1 and q-bal-2: delay buffers ahead of early subtrees, a one-off
+script on q-cts-bl's database (not in the flow). Each subtree's mean
+arrival at slow with placement parasitics sets how many ``sg13g2_buf_8``
+(0.11 ns each) go in front of it, up to a target percentile of all the
+means; the buffers sit at the subtree's root and are legalized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Subtree
+     - Buffers
+     - Earliest
+     - Latest
+     - Spread
+     - 1st to 99th percentile
+   * - clock-tree stage
+     -
+     - 0
+     - 1.472 ns
+     - 1.929 ns
+     - 0.457 ns
+     - 0.363 ns
+   * - q-bal-1, to the 90th percentile
+     - each clock gate (189)
+     - 143
+     - 1.481 ns
+     - 1.929 ns
+     - 0.448 ns
+     - 0.282 ns
+   * - q-bal-2, to the 90th percentile
+     - each leaf buffer (1,629)
+     - 1,378
+     - 1.645 ns
+     - 2.118 ns
+     - 0.473 ns
+     - 0.313 ns
+   * - q-bal-2, to the 97th percentile
+     - each leaf buffer
+     - 2,012
+     - 1.719 ns
+     - 2.141 ns
+     - 0.423 ns
+     - 0.364 ns
+
+Balancing at the gates narrows the bulk by 0.08 ns, but the ungated
+registers of the scan engine's tree (1.48 to 1.58 ns) are then the
+earliest, and the spread stays at 0.45 ns. Balancing at the leaves loads
+the parent nets with the added buffers' inputs and makes every register
+later, the latest by 0.19 ns: a first-order count of buffers does not
+close it. A balancing step would have to iterate with the timer, and
+take the ungated tree and the repairs after the tree into account. None
+of this went into the flow.
+
 Hand-off SDC
 ------------
 

@@ -503,6 +503,16 @@ and are estimates.
      - 
      - 
      - 
+   * - q-bal-1, q-bal-2
+     - ``667137f``
+     - trials: delay buffers ahead of early clock gates (143) or leaf buffers (1,378 and 2,012) on q-cts-bl's tree; spread 0.448, 0.473 and 0.423 ns against 0.457 ns; not taken into the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
