@@ -300,8 +300,8 @@ its budget for the die.
      - signoff-4
    * - static IR drop, top
      - 1%
-     - see the top's whole run
-     - top-signoff-1
+     - 0.08%
+     - top-signoff-2
    * - standard-cell power at full load (typical corner)
      -
      - 153.377 mW
@@ -382,12 +382,14 @@ Open items
 ----------
 
 * The quadrant is signed off (signoff-4, and its release run release-q-1);
-  the top is not yet: its whole run is top-signoff-1, and the flat checks
-  leave ``clk_tdc`` skew at 0.845 ns against 0.6 ns and port budgets on
-  ``scan_out[7]`` (``func`` setup -0.146 ns) and the ring node's inputs
-  (``shift`` hold -0.099 ns) short when counted from the flat mean arrival
-  (flat-4).
-* The top's timing views are written from top-o's sign-off parasitics.
+  the top is not yet: its whole run top-signoff-2 passed every check that
+  ended, but one part of the kit's extra DRC rules had not ended when this
+  pass landed. The flat checks leave ``clk_tdc`` skew at 0.845 ns against
+  0.6 ns and port budgets on ``scan_out[7]`` (``func`` setup -0.146 ns) and
+  the ring node's inputs (``shift`` hold -0.099 ns) short when counted from
+  the flat mean arrival (flat-4, flat-5).
+* The top's timing views are written from top-signoff-2's parasitics of
+  top-o's layout (handoff-2).
 * The top's Liberty views have no timing arcs on ``res_*``, ``res_ready``,
   ``win_data`` and ``win_valid``. ``write_timing_model`` relates arcs to the
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the

@@ -15,10 +15,15 @@ top-signoff-2
 
 ``signoff run signoff/hze_top.toml -j 7 --record`` at commit ``47de32c``,
 started at 07:21 with ``patience = 2`` (a time-out of 360 min for each DRC
-part). By 09:25 every check but DRC had passed as in top-signoff-1, among
-them slack (42 of 42 items), clocks, electrical, LVS, IR drop, gatesim and
-mutants (968 s). DRC's main rules and extra-rule parts 0, 1, 2, 3 and 5
-had ended; part 4 (LU.c and LU.c1) was still running after 1 h 57 min.
+part). Every check but DRC passed, among them slack (42 of 42 items),
+clocks, electrical, LVS, IR drop, gatesim, mutants (968 s), levels and
+goals, and the record wrote 15 figures to ``runs/signoff.csv``. DRC's main
+rules and extra-rule parts 0, 1, 2, 3 and 5 ended with 0 markers; part 4
+(LU.c and LU.c1) did not end. As printed::
+
+    ERROR drc          2 of 3 items passed, 21963 s
+            error run: klayout had not finished after 360 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+    SIGNOFF FAIL hze_top (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
 
 release-t-1
 -----------

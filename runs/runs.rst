@@ -463,6 +463,16 @@ and are estimates.
      - clean (main rules and LVS)
      - 43,753
      - 
+   * - top-signoff-2
+     - ``47de32c``
+     - whole run of the top on top-o, ``--record``, patience 2; SIGNOFF FAIL: 29 passed, DRC extra part 4 (LU.c) timed out after 360 min, every other part 0 markers
+     - +0.066
+     - 0
+     - +0.047
+     - 0
+     - LVS clean; DRC part 4 not finished
+     - 
+     - 
    * - release-t-1
      - ``47de32c``
      - ``signoff run --release`` of the top on top-o, started beside top-signoff-2; SIGNOFF FAIL on ``record`` alone (no row for the top in ``runs/signoff.csv`` yet), the 30 other checks pass, extra DRC rules left out above 10,000 cells

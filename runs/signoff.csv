@@ -13,3 +13,18 @@ hze_quadrant,setup_slack_ns,0.055416
 hze_quadrant,synth_cells,52759
 hze_quadrant,timed_endpoints,39324
 hze_quadrant,wire_length_um,3.60172e+06
+hze_top,bench_lane_occupancy_pct,50
+hze_top,bench_lost_timestamps,0
+hze_top,cell_area_um2,257585
+hze_top,core_area_um2,9.95743e+06
+hze_top,die_area_um2,1.00313e+07
+hze_top,excepted_endpoints,208
+hze_top,exceptions,11
+hze_top,hold_slack_ns,0.046938
+hze_top,max_delays_ns,7.5
+hze_top,period_ns,7.5
+hze_top,power_mw,74.2739
+hze_top,setup_slack_ns,0.065944
+hze_top,synth_cells,3736
+hze_top,timed_endpoints,8211
+hze_top,wire_length_um,2.35863e+06
