@@ -254,14 +254,14 @@ is still open.
      - minor
      - Run with ``patience = 4``. Two flat single-threaded parts ran over
        2 h 13 min without ending and were stopped.
-     - top-signoff-1 with ``patience = 2``: 0 markers in 8 of 9 parts,
-       part 4 unfinished after 2 h 19 min; open
+     - top-signoff-2 with ``patience = 2``: 0 markers in 8 of 9 parts,
+       part 4 (LU.c, LU.c1) timed out after 360 min; open, a ``tool:`` row
    * - C8
      - ``levels`` and ``record`` open.
      - minor
      - The rebuilt quadrant's whole run is recorded with ``--record``.
-     - signoff-4 for the quadrant, recorded; the top's ``levels`` and
-       record wait for top-signoff-1's DRC, open
+     - signoff-4 for the quadrant and top-signoff-2 for the top, both
+       recorded, ``levels`` passing on both; fixed
    * - C9
      - The specification planned 18,000 cells a quadrant.
      - minor
