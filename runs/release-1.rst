@@ -183,5 +183,5 @@ handoff-2: ``make handoff`` at commit ``1d4d02a`` (clean), 10 min: 42 files
 with ``manifest.tsv``, from signoff-4, top-signoff-2's layout and
 parasitics, flat-5 and idle-power-5. Read back once in OpenSTA with only
 the hand-off's own top netlist, slow SPEF, the quadrant's slow view and
-``hze_top.func.slow.sdc`` (no sign-off helper), the file gave no warning,
+``hze_top.func.slow.sdc`` (none of the sign-off tool's procedures), the file gave no warning,
 setup WNS 0.00 ns and worst hold slack +0.17 ns at slow.

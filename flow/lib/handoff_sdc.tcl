@@ -1,7 +1,7 @@
 # SDC of one level in one mode as handed to integration, resolved on the final layout
 #
 # The project's SDCs take each port budget's reference register from the
-# layout's mean clock arrival, through the sign-off tool's helper, which
+# layout's mean clock arrival, through the sign-off tool's procedures, which
 # integration does not have. This session reads the final database with its
 # slow-corner parasitics, as sign-off does, sources the project's SDC and
 # writes it back with every reference register named, so that the file
