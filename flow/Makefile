@@ -22,9 +22,9 @@ ORFS = $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 # in the key of the stage before. A build folder that comes back with other
 # dates is then rebuilt only where something changed.
 key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
-# The views and ECO scripts read the finished layout and are no input of the
+# The views, ECO and hand-off SDC scripts read the finished layout and are no input of the
 # stages before it.
-LIBRARY := $(filter-out %/views.tcl %/eco.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
+LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
 SYNTH_KEY := $(call key,$(QUADRANT_RTL) $(QUADRANT_DIR)/rtl.mk $(QUADRANT_CONFIG) \
   $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc,depth $(LANE_FIFO_DEPTH) $(FLOW_HOME))
 FLOORPLAN_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
