@@ -17,7 +17,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
   quadrant-eco1-parasitics quadrant-eco \
   quadrant-signoff quadrant-eco-parasitics quadrant-views \
   quadrant-report quadrant-pictures quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power top-final top-parasitics top-eco top-report top-signoff scan-flush-top signoff handoff clean
+  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power latchup-top top-final top-parasitics top-eco top-report top-signoff scan-flush-top signoff handoff clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
@@ -200,7 +200,7 @@ signoff:
 	$(MAKE) handoff
 
 SIGNOFF_STEPS := so-quadrant-signoff so-views so-top-final so-top-signoff so-four-state \
-  so-scan-flush-quadrant so-scan-flush-top so-flat-timing so-crossing-skew so-idle-power
+  so-scan-flush-quadrant so-scan-flush-top so-flat-timing so-crossing-skew so-idle-power so-latchup-top
 .PHONY: signoff-steps $(SIGNOFF_STEPS)
 signoff-steps: $(SIGNOFF_STEPS)
 so-quadrant-signoff:
@@ -224,6 +224,8 @@ so-crossing-skew: so-top-signoff
 	-$(FLAT) --modes func --check clocks --out $(BUILD_DIR)/flat/clocks
 so-idle-power: so-top-signoff
 	-$(IDLE_POWER)
+so-latchup-top: so-top-final
+	-$(LATCHUP_TOP)
 
 # flat timing across both levels and the crossing-skew report, from the
 # final netlists and parasitics that each level's sign-off run writes
@@ -251,6 +253,13 @@ idle-power:
 QUADRANT_NETLIST := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.v
 scan-flush-quadrant: quadrant-eco
 	python3 scripts/scan_flush.py hze_quadrant $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_quadrant
+
+# The kit's LU.c and LU.c1 on the top's own cells, in place of the part of
+# the extra DRC rules that does not finish on the whole die (signoff/pending)
+TOP_FINAL_GDS := $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/eco/6_final.gds
+LATCHUP_TOP = python3 scripts/latchup_top.py $(TOP_FINAL_GDS) --out $(BUILD_DIR)/latchup/hze_top
+latchup-top:
+	$(LATCHUP_TOP)
 
 # hand-off views of both levels
 include handoff.mk

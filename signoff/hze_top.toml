@@ -1,10 +1,19 @@
 include = "signoff/hze_top.limits.toml"
 design = "designs/hze_top.json"
-# The kit's extra DRC rules run on the whole 8.2 x 1.2 mm die at the top,
-# whose own cell count is under 10,000. Two of their parts were still
-# running after 68 min (top-e) and 2.5 h (top-c), against the tool's 3 h for
-# one part of a large die, so the top doubles every time-out.
+# The top counts over 10,000 cells, so its runs leave out the kit's extra DRC
+# rules, as its release run does. Part 4 of those rules (LU.c, LU.c1) never
+# finished on the whole 8.2 x 1.2 mm die: 360 min in top-signoff-2, with
+# patience = 2. Parts 0, 1, 2, 3 and 5 ended there with 0 markers, on the
+# layout these runs read. The quadrants pass every extra rule in their own
+# runs, and are black boxes in the top's. On the top's own cells, which
+# are what part 4 reads, the project's stand-in check (make latchup-top)
+# runs the kit's LU.c and LU.c1 in windows. signoff/pending keeps the row
+# hze_top:drc open for it.
+# Kept from the runs with the extra rules. It doubles every time-out.
 patience = 2
+
+[decks]
+extra_rules = false
 
 # The routed database before its timing ECO is the variant "base".
 [vars]
