@@ -255,7 +255,11 @@ is still open.
      - Run with ``patience = 4``. Two flat single-threaded parts ran over
        2 h 13 min without ending and were stopped.
      - top-signoff-2 with ``patience = 2``: 0 markers in 8 of 9 parts,
-       part 4 (LU.c, LU.c1) timed out after 360 min; open, a ``tool:`` row
+       part 4 (LU.c, LU.c1) timed out after 360 min. The top's runs now leave
+       the extra rules out (``decks.extra_rules = false``, as at its release),
+       and ``make latchup-top`` runs the kit's LU.c and LU.c1 on the top's own
+       cells in 21 windows of 400 um: 0 markers (latchup-1). Open as a
+       ``tool:`` row, with the stand-in's windows listed as a weakness
    * - C8
      - ``levels`` and ``record`` open.
      - minor

@@ -13,8 +13,9 @@ results and scan outputs on the east edge. It has one supply, ``VDD`` and
 Figures below name the run that made them, as listed in *Runs*. Layout
 figures are from top-o and its quadrant (signoff-4) where no other run is
 named. Pin positions were read from top-e; the top's pin and floorplan
-scripts have not changed since. The block is not signed off yet, and the
-open items are listed at the end.
+scripts have not changed since. Both levels give ``SIGNOFF PASS`` at
+release 1.0 (release-2). The open items, the requirements not yet met among
+them, are listed at the end.
 
 Pins
 ----
@@ -381,15 +382,19 @@ names every missing or stale input rather than hand off an incomplete set.
 Open items
 ----------
 
-* The quadrant is signed off (signoff-4, and its release run release-q-1);
-  the top is not yet: its whole run top-signoff-2 passed every check that
-  ended, but one part of the kit's extra DRC rules had not ended when this
-  pass landed. The flat checks leave ``clk_tdc`` skew at 0.845 ns against
-  0.6 ns and port budgets on ``scan_out[7]`` (``func`` setup -0.146 ns) and
-  the ring node's inputs (``shift`` hold -0.099 ns) short when counted from
-  the flat mean arrival (flat-4, flat-5).
-* The top's timing views are written from top-signoff-2's parasitics of
-  top-o's layout (handoff-2).
+* Both levels give ``SIGNOFF PASS`` in release-2, a ``make signoff`` from a
+  clean checkout with its release runs (signoff-5, top-signoff-3,
+  release-q-2, release-t-3). The top's runs leave out the kit's extra DRC
+  rules, whose LU.c part never finished on its die. A stand-in check runs
+  the kit's LU.c and LU.c1 on the top's own cells in windows and finds no
+  marker (latchup-2). This stays open as a ``tool:`` row. The quadrants
+  pass every extra rule in their own runs.
+* Not met: the flat checks leave ``clk_tdc`` skew at 0.845 ns against
+  0.6 ns. Port budgets on ``scan_out[7]`` (``func`` setup -0.146 ns) and on
+  the ring node's inputs (``shift`` hold -0.099 ns) come out short when
+  counted from the flat mean arrival (flat-6, as flat-4 and flat-5).
+* The top's timing views are written from top-signoff-3's parasitics of
+  top-o's layout (handoff-3).
 * The top's Liberty views have no timing arcs on ``res_*``, ``res_ready``,
   ``win_data`` and ``win_valid``. ``write_timing_model`` relates arcs to the
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the

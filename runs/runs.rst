@@ -503,6 +503,106 @@ and are estimates.
      - 
      - 
      - 
+   * - release-t-2
+     - ``27d17d0``
+     - ``signoff run --release`` of the top on top-o, now with its record row; SIGNOFF PASS, 31 checks pass (extra DRC rules left out above 10,000 cells, DRC 1032 s)
+     - +0.066
+     - 0
+     - +0.047
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
+   * - lu-flat, lu-deep, lu-scale
+     - ``c3b7160``
+     - trials, with an early form of ``scripts/latchup_top.py``, of the kit's LU.c and LU.c1 alone on the top's own cells (top-o's GDS without the quadrants): flat on one thread and deep on four threads were stopped unfinished after 33 and 38 min; on strips of the full height, 400 um wide took 70 s and 800 um 287 s, so the time grows with the square of the rows' length
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - latchup-1
+     - ``f00af12``
+     - ``make latchup-top`` on top-o's GDS: 21 windows of 400 um with 20 um margins, 4 side by side, the slowest 124 s; LU.c 0 and LU.c1 0 markers, nearest top Activ 7.410 um from a quadrant outline
+     - 
+     - 
+     - 
+     - 
+     - 0 (LU.c, LU.c1)
+     - 
+     - 
+   * - signoff-5
+     - ``f00af12``
+     - release-2: the quadrant's whole run in ``make signoff`` from a clean checkout, q-eco-6's layout; SIGNOFF PASS, 30 checks pass, DRC with the extra rules 1,991 s
+     - +0.055
+     - 0
+     - +0.031
+     - 0
+     - clean (main and extra rules, LVS)
+     - 43,753
+     - 
+   * - top-signoff-3
+     - ``f00af12``
+     - release-2: the top's whole run, top-o's layout, extra DRC rules left out (``decks.extra_rules = false``); SIGNOFF PASS, 31 checks pass, ``levels`` and ``record`` among them
+     - +0.066
+     - 0
+     - +0.047
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
+   * - latchup-2
+     - ``f00af12``
+     - release-2: ``make latchup-top``, 21 windows, the slowest 127 s; LU.c 0 and LU.c1 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0 (LU.c, LU.c1)
+     - 
+     - 
+   * - flat-6, idle-power-6
+     - ``f00af12``
+     - release-2: flat timing, clocks and idle power on signoff-5's and top-signoff-3's netlists and parasitics; figures equal to flat-5 and idle-power-5 (``clk_tdc`` skew 0.845 ns at slow, 3.91% idle, 99.5% gated)
+     - -0.146 (func, scan_out[7])
+     - -0.146
+     - -0.099 (shift, slow)
+     - 
+     - 
+     - 
+     - 
+   * - handoff-3
+     - ``f00af12``
+     - release-2: ``make handoff`` again with the checkout clean, 42 files, the manifest naming the commit as clean
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release-q-2
+     - ``f00af12``
+     - ``signoff run --release`` of the quadrant after release-2's ``make signoff``; SIGNOFF PASS, 30 checks pass
+     - +0.055
+     - 0
+     - +0.031
+     - 0
+     - clean (main rules and LVS)
+     - 43,753
+     - 
+   * - release-t-3
+     - ``f00af12``
+     - ``signoff run --release`` of the top after release-2's ``make signoff``; SIGNOFF PASS, 31 checks pass
+     - +0.066
+     - 0
+     - +0.047
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
    * - q-cts-bl
      - ``42ee445``
      - trial: the quadrant's clock tree stage again on q-place-5's placement with ``-balance_levels`` added; the tool calls it obsolete and the tree comes out the same (``clk_tdc`` 1.472 to 1.929 ns at slow, placement parasitics)
@@ -550,3 +650,4 @@ Records
    clock-2
    clock-3
    release-1
+   release-2

@@ -64,8 +64,10 @@ def write(path, tie_length, partition_at=None, partition_bad=True, tie_contact=F
     layout.write(str(path))
 
 
-@unittest.skipUnless(DECK.is_file(), "the kit's maximal deck is not installed")
 class LatchupTop(unittest.TestCase):
+    def test_the_kit_deck_is_there(self):
+        self.assertTrue(DECK.is_file(), f"the kit's maximal deck is missing: {DECK}")
+
     def run_check(self, options=(), **layout):
         with tempfile.TemporaryDirectory() as folder:
             gds = Path(folder) / "case.gds"

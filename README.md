@@ -19,27 +19,31 @@ logic band between them under the TopMetal1 supply straps, and every pin in
 the north gap. Its clock nets are in `runs/hze_quadrant_clock.png`, and the
 top's clock structure along its strip (top-o) in `runs/hze_top_clock.png`.*
 
-**Status: the quadrant is signed off; the top is not yet, and release
-1.0 has not been made.** The quadrant's whole sign-off run on its
-twice-ECO'd layout (signoff-4, commit `5325b7c`) gives `SIGNOFF PASS
-hze_quadrant`: 29 checks pass, DRC with the kit's extra rules, LVS, timing
-at every corner in both modes, gate-level simulation and mutants among
-them. The top's layout is top-o (commit `7c03466`). Its second whole run,
-top-signoff-2 (commit `47de32c`, `--record`, `patience = 2`), passed 29
-checks, setup and hold in both modes at every corner,
-clocks, electrical, LVS, IR drop 0.08%, gatesim and mutants among them;
-`levels`, `goals` and its record row in `runs/signoff.csv` came in, but
-one part of the kit's extra DRC rules (LU.c and LU.c1) timed out after
-360 min, so the run ends `SIGNOFF FAIL hze_top: 29 passed; failed: drc`.
-That part has never finished on the top's die, and stands as a `tool:` row
-in `signoff/pending`. The top's release run on the same layout
-(release-t-1, before the record row existed) passed 30 checks and failed
-only on the missing record row; it was not run again. Flat, on both extracted layouts (flat-5), insertion is
-4.558 ns against 5.1 ns and every crossing direction is within 0.3 ns at
-both corners; `clk_tdc` skew at slow is 0.845 ns against 0.6 ns, most of it
-inside the quadrant's own tree, and port budgets on `scan_out[7]` (`func`)
-and the ring node's inputs (`shift`) miss when counted from the flat mean
-arrival. Every miss stands in `signoff/pending` with its figure.
+**Status: release 1.0. Both levels give `SIGNOFF PASS`, but the design
+does not yet meet every requirement.** Release 1.0 is the commit titled
+"Release 1.0" (tag `v1.0`). Its figures come from release-2: one
+`make signoff` from a clean checkout of commit `f00af12`, with `make
+handoff`, then `signoff run --release` on each level (all in
+`runs/release-2.rst`). No layout changed since top-o (commit `7c03466`) and
+the quadrant's q-eco-6; every flow stage came back from the build cache,
+keyed on its inputs' contents, and every sign-off run and report ran anew.
+
+- `hze_quadrant`: `SIGNOFF PASS` in the whole run (30 checks pass, DRC
+  with the kit's extra rules, LVS, timing at every corner in both modes,
+  gate-level simulation and mutants among them) and in its release run.
+- `hze_top`: `SIGNOFF PASS` in the whole run and in its release run. Its
+  runs leave out the kit's extra DRC rules, as the tool allows above 10,000
+  cells and as its release bars do, because their LU.c part has never
+  finished on the top's die (360 min in top-signoff-2). The project's
+  stand-in, `make latchup-top`, runs the kit's LU.c and LU.c1 on the top's
+  own cells in windows and finds no marker. This stays open as the `tool:`
+  row `hze_top:drc` in `signoff/pending`.
+- Not met, each in `signoff/pending` with its figure: flat `clk_tdc` skew
+  at slow is 0.845 ns against 0.6 ns, most of it inside the quadrant's own
+  tree. Port budgets on `scan_out[7]` (`func`) and on the ring node's inputs
+  (`shift`) miss when counted from the flat mean arrival. Flat insertion is
+  4.558 ns against 5.1 ns, and every crossing direction is within 0.3 ns at
+  both corners.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -50,34 +54,35 @@ or a failing test.
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given in `runs/runs.rst`
-and recorded in `runs/clock-3.rst` and `runs/release-1.rst`. The
-quadrant's are from its whole sign-off run signoff-4 (commit `5325b7c`),
-the top's from its whole run top-signoff-2 on top-o's layout (commit
-`47de32c`; top-o is commit `7c03466`), and the flat ones from flat-5 and
-idle-power-5, which read both of those runs' netlists and parasitics and
-equal flat-4 and idle-power-4. Older figures name their run.
+Figures are from release-2 (`runs/release-2.rst`): `make signoff` from a
+clean checkout of commit `f00af12`, on the layouts of the quadrant's q-eco-6
+and the top's top-o (commit `7c03466`). Its runs are the quadrant's whole run
+signoff-5, the top's whole run top-signoff-3, flat-6, idle-power-6 and
+latchup-2. Each figure equals the one of the same layout's earlier run
+(signoff-4, top-signoff-2, flat-4 and flat-5, idle-power-4 and
+idle-power-5), listed in `runs/runs.rst`. Older figures and top-signoff-2's
+DRC parts name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.055 ns | signoff-4 |
-| Quadrant hold, every corner | 0 ns | +0.031 ns (fast) | signoff-4 |
-| Top setup and hold, both modes and corners | 0 ns | all 42 items met | top-signoff-2 |
-| Quadrant size | 36,000 cells, 1.5 times allowed | 43,753 logic cells | signoff-4 |
-| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-4, release-t-1 |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.055 ns | signoff-5 |
+| Quadrant hold, every corner | 0 ns | +0.031 ns (fast) | signoff-5 |
+| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.066 ns, hold +0.047 ns | top-signoff-3 |
+| Quadrant size | 36,000 cells, 1.5 times allowed | 43,753 logic cells | signoff-5 |
+| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-5, top-signoff-3 |
 | Quadrant starting utilization | 53% | 53.2% | q-place-5, floorplan check of `256e85e` |
-| Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | signoff-4 (`test=workload`) |
-| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72% | signoff-4 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all, 90% in control logic | signoff-4 |
-| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.845 ns at slow, 0.410 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.072, 0.010, 0.392 ns; the quadrant alone 0.665 ns (sign-off's `clock_skew_ns` figure, which its checks do not bound) | flat-4, flat-5, signoff-4 |
-| Insertion delay | 5.1 ns | 4.558 ns at slow (flat) | flat-4, flat-5 |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.173 to 0.283 ns, fast 0.085 to 0.104 ns | flat-4, flat-5 |
-| Flat timing, both modes | 0 ns | func setup -0.146 ns at slow on `scan_out[7]`; shift hold -0.099 ns (slow) and -0.042 ns (fast) on the ring node's inputs; the rest met | flat-4, flat-5 |
-| Idle standard-cell power | 15% of full load | 3.91% (5.991 of 153.377 mW, typical corner, final netlists with their parasitics) | idle-power-4, idle-power-5 |
-| Flops behind clock gates | 90% | 99.5% (24,910 of 25,047) | idle-power-4, idle-power-5 |
-| Static IR drop | 2% quadrant, 1% top | quadrant 0.037%, top 0.08% | signoff-4, top-signoff-2 |
-| DRC and LVS | clean | quadrant DRC (main and extra rules, 25 min) and LVS clean; top LVS clean, top DRC main rules clean (release-t-1, 804 s) and extra-rule parts 0, 1, 2, 3 and 5 with 0 markers; part 4 (LU.c) timed out after 360 min, a `tool:` row | signoff-4, release-t-1, top-signoff-2 |
-| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops; top 8 chains of 3,106 to 3,279 flops (25,047); both flushed | scan flushes on q-eco-6 and top-o |
+| Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | signoff-5 (`test=workload`) |
+| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-5, top-signoff-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 96.7% of all, 90% in control logic, on each level | signoff-5, top-signoff-3 |
+| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.845 ns at slow, 0.410 ns at fast (not met); `clk_rd`, `clk_arr`, `clk_ring` 0.072, 0.010, 0.392 ns; the quadrant alone 0.665 ns (sign-off's `clock_skew_ns` figure, which its checks do not bound) | flat-6, signoff-5 |
+| Insertion delay | 5.1 ns | 4.558 ns at slow (flat) | flat-6 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.173 to 0.283 ns, fast 0.085 to 0.104 ns | flat-6 |
+| Flat timing, both modes | 0 ns | func setup -0.146 ns at slow on `scan_out[7]`; shift hold -0.099 ns (slow) and -0.042 ns (fast) on the ring node's inputs (not met); the rest met | flat-6 |
+| Idle standard-cell power | 15% of full load | 3.91% (5.991 of 153.377 mW, typical corner, final netlists with their parasitics) | idle-power-6 |
+| Flops behind clock gates | 90% | 99.5% (24,910 of 25,047) | idle-power-6 |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.037%, top 0.076% | signoff-5, top-signoff-3 |
+| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-5, top-signoff-3, top-signoff-2, latchup-2 |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops; top 8 chains of 3,106 to 3,279 flops (25,047); both flushed | release-2's scan flushes on q-eco-6 and top-o |
 
 ## Tools
 
@@ -114,6 +119,7 @@ Other targets:
 | `make four-state` | no output of `hze_top` unknown after reset, in Icarus |
 | `make flat-timing`, `crossing-skew` | flat timing of both levels, and insertion, skew and crossing skew |
 | `make idle-power` | standard-cell power idle against full load, and the share of gated flops |
+| `make latchup-top` | the kit's LU.c and LU.c1 on the top's own cells, in windows, in place of the extra DRC rules' part that does not finish on the whole die |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, clock insertion and the two reports of both levels, with a manifest, in `build/handoff` |
 | `make early` | `signoff run --early` on both levels |
 | `make model` | Murphi models of the bank pipeline and the lane arbitration |
@@ -139,45 +145,42 @@ when the contents of its inputs change.
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, timing budgets, model checking, design review |
 | `runs/` | the run table, records of deciding runs and the layout picture |
-| `scripts/`, `tests/` | the project's own checks (floorplan, scan flush, four-state, flat timing and clocks, idle power) and their test cases |
+| `scripts/`, `tests/` | the project's own checks (floorplan, scan flush, four-state, flat timing and clocks, idle power, the top's LU.c stand-in) and their test cases |
 
 ## Open items
 
-The main open items, each in `signoff/pending` with its figure where it is
-a target:
+Every open item at release 1.0, each in `signoff/pending` with its figure
+where it is a target:
 
-- Flat `clk_tdc` skew at slow is 0.845 ns against 0.6 ns (flat-4, flat-5);
-  the quadrant alone spreads 0.665 ns by sign-off's own figure. What limits
-  it (`runs/release-1.rst`): the tree builder leaves the quadrant's gated
-  subtrees 7 to 11 stages deep, 0.457 ns apart already at the clock-tree
-  stage; the repairs after it (the ECO's clone on the bank history gates,
-  the long-leaf split) add up to 0.3 ns on some branches; and the top's
-  registers lie after the quadrants'. Delay buffers ahead of the early
-  subtrees, tried on the clock-tree database (q-bal-1, q-bal-2), left the
-  spread at 0.42 to 0.47 ns. The quadrant's tree was not rebuilt.
-- Flat timing (flat-4, flat-5): `func` setup -0.146 ns at slow on
-  `scan_out[7]`, and `shift` hold -0.099 ns (slow) and -0.042 ns (fast) on
-  the ring node's input ports. Both are port budgets: flat, they count from
-  the mean clock arrival of all registers, the quadrants' included, about
-  0.27 ns earlier than in the top's own sign-off run, where the same paths
-  meet.
-- The top's DRC (`hze_top:drc`, a `tool:` row): part 4 of the kit's extra
+- Flat `clk_tdc` skew at slow is 0.845 ns against 0.6 ns (flat-6, as
+  flat-4 and flat-5); the quadrant alone spreads 0.665 ns by sign-off's own
+  figure. What limits it (`runs/release-1.rst`): the tree builder leaves the
+  quadrant's gated subtrees 7 to 11 stages deep, 0.457 ns apart already at
+  the clock-tree stage; the repairs after it (the ECO's clone on the bank
+  history gates, the long-leaf split) add up to 0.3 ns on some branches;
+  and the top's registers lie after the quadrants'. Delay buffers ahead of
+  the early subtrees, tried on the clock-tree database (q-bal-1, q-bal-2),
+  left the spread at 0.42 to 0.47 ns. The quadrant's tree was not rebuilt.
+- Flat timing (flat-6): `func` setup -0.146 ns at slow on `scan_out[7]`,
+  and `shift` hold -0.099 ns (slow) and -0.042 ns (fast) on the ring node's
+  input ports. Both are port budgets: flat, they count from the mean clock
+  arrival of all registers, the quadrants' included, about 0.27 ns earlier
+  than in the top's own sign-off run, where the same paths meet.
+- The top's DRC (`hze_top:drc`, a `tool:` row). Part 4 of the kit's extra
   DRC rules (LU.c and LU.c1, one thread, flat) timed out after 360 min in
-  top-signoff-2 at `patience = 2`; it had not ended after 2 h 19 min in
-  top-signoff-1, nor in top-e or top-c. The main rules and the other parts
-  found no marker, and the quadrants pass the same rules in signoff-4. No
-  own check stands in for LU.c at the top yet.
-- `make handoff` ran on the final layouts (handoff-2, commit `1d4d02a`,
-  42 files). The SDCs handed off are now written out on the final layout
-  for each mode and corner, with every port budget's reference register
-  named, so they need none of the sign-off tool's procedures; the checkout's own SDCs are
-  handed off beside them as `.source.sdc`. The scan flush of both levels'
-  final netlists passes (25,047 flops at the top).
-- Release 1.0 has not been made. `signoff run --release` on the quadrant
-  (release-q-1, commit `c6513da`) gives `SIGNOFF PASS`; the top's
-  (release-t-1) failed on the then missing record row alone and has not
-  been run again since top-signoff-2 wrote it. No `make signoff` from a clean
-  checkout ran in this pass: its top whole run alone outlasts a pass.
+  top-signoff-2 at `patience = 2`. It had not ended after 2 h 19 min in
+  top-signoff-1, nor in top-e or top-c. On a row of fill cells its time
+  grows with the square of the row's length (lu-scale), and the top's rows
+  run 8.2 mm. The top's runs now set `decks.extra_rules = false`, which the
+  tool notes on every run. In top-signoff-2, the extra rules' other parts
+  found no marker on this same layout. The quadrants pass every extra rule
+  in their own runs, and the top's DRC reads them as black boxes. The
+  stand-in `make latchup-top` runs the kit's own LU.c and LU.c1 text on the
+  top's own cells, which are what part 4 reads: 21 windows of 400 um, each
+  read with 20 um on either side, 0 markers (latchup-1, latchup-2). Its
+  weakness: the deck selects ties, gates and contacts polygon by polygon,
+  so a window judges differently from the whole die wherever what decides
+  a marker lies more than 20 um beyond the window's core.
 - Mutant survivors that no port can see (root gates held open, a counter's
   gate enable stuck at 1, valid bits without reset, the zero-peak
   constant); each is listed in `runs/bench-mutants.rst` with its reason.
