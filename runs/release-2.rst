@@ -21,8 +21,9 @@ derivations cut out of its maximal deck:
 
 - lu-flat: flat, one thread, as sign-off runs it; stopped unfinished after
   33 min.
-- lu-deep: deep, four threads, the kit's own default mode; stopped
-  unfinished after 38 min.
+- lu-deep: deep, four threads, the kit's own default mode. A stop
+  signal after 38 min did not end it. It was still unfinished after
+  2 h 54 min, and was then ended.
 - lu-scale: flat on strips of the die's full height from its west edge.
   400 um took 70 s and 800 um took 287 s. The time grows with the square of
   the rows' length, so the whole top would take about 8 h.

@@ -515,7 +515,7 @@ and are estimates.
      - 
    * - lu-flat, lu-deep, lu-scale
      - ``c3b7160``
-     - trials, with an early form of ``scripts/latchup_top.py``, of the kit's LU.c and LU.c1 alone on the top's own cells (top-o's GDS without the quadrants): flat on one thread and deep on four threads were stopped unfinished after 33 and 38 min; on strips of the full height, 400 um wide took 70 s and 800 um 287 s, so the time grows with the square of the rows' length
+     - trials, with an early form of ``scripts/latchup_top.py``, of the kit's LU.c and LU.c1 alone on the top's own cells (top-o's GDS without the quadrants): flat on one thread was stopped unfinished after 33 min, deep on four threads was still unfinished after 2 h 54 min; on strips of the full height, 400 um wide took 70 s and 800 um 287 s, so the time grows with the square of the rows' length
      - 
      - 
      - 
