@@ -9,19 +9,22 @@ check runs the kit's own rule text for LU.c and LU.c1 on what the top adds:
 
 1. It reads the top's GDS and deletes every instance of the partition cell
    (the quadrants, with their SRAMs), which leaves the top's own cells and
-   wiring. Before that, it measures how close the top's Activ comes to each
+   wiring. It then measures how close the top's Activ comes to each
    quadrant's outline: the split holds only if no top Activ touches or
    crosses an outline, since the rules merge abutting Activ.
 2. It cuts the kit's maximal deck, at run time and outside the repository,
    down to its header, the layer derivations that the two rules need
-   (followed name by name), and the latch-up block, word for word.
-3. It runs KLayout on that deck, in deep mode by default, and reads the
-   marker database.
+   (followed name by name), and the statements of LU.c and LU.c1 in its
+   latch-up block, word for word.
+3. It clips the top into windows along its long side, each read with a
+   margin on either side, and runs KLayout flat on each window, several side
+   by side. A marker counts in each window whose core it reaches.
 
-It fails on any marker, on a missing rule in the log or the report, on a
-KLayout error, or when the split does not hold.
+It fails on any marker, on a missing rule in a log or a report, on a
+KLayout error or time-out, or when the split does not hold.
 
     python3 scripts/latchup_top.py GDS --out DIR [--cell hze_quadrant] [--top hze_top]
+        [--window 400] [--border 20] [--jobs 4] [--timeout 3600]
 """
 
 import argparse
@@ -31,6 +34,7 @@ import subprocess
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 RULES = ("LU.c", "LU.c1")
@@ -56,7 +60,7 @@ def cut_deck(text):
     depth, block_end = 0, None
     for at in range(block_start, len(lines)):
         stripped = lines[at].strip()
-        if stripped.startswith("if ") or stripped.endswith(" do") or stripped == "do" or re.search(r"\bdo\s*$", stripped):
+        if stripped.startswith("if ") or re.search(r"\bdo$", stripped):
             depth += 1
         if stripped == "end" or stripped.startswith("end."):
             depth -= 1
@@ -98,8 +102,10 @@ def cut_deck(text):
     return "\n".join(header + ["# layers that LU.c and LU.c1 use, from the kit's deck"] + kept + block + tail) + "\n", sorted(needed)
 
 
-def own_layout(gds, top, partition, out):
-    """Write the top without the partition's instances; return the nearest Activ gap to a partition outline, in um."""
+def own_layout(gds, top, partition):
+    """The top without the partition's instances: (layout, top cell, instances left out, top Activ shapes that
+    touch a partition outline, nearest Activ gap to an outline in um, 20.0 for none within 20 um, None for no
+    outline or no Activ)."""
     import klayout.db as db
     layout = db.Layout()
     layout.read(str(gds))
@@ -124,12 +130,11 @@ def own_layout(gds, top, partition, out):
         else:
             pairs = near.separation_check(outlines, round(20 / layout.dbu))
             gap = min((pair.distance() for pair in pairs.each()), default=round(20 / layout.dbu)) * layout.dbu
-    layout.write(str(out))
     return layout, cell, outlines.count(), touching.count(), gap
 
 
 def windows(layout, cell, width, border, folder):
-    """Clip the top into windows along its long side: [(gds, cell name, core (x0, x1) in um)]."""
+    """Clip the top into windows along its long side: [(gds, cell name, core (low, high) in um, horizontal)]."""
     import klayout.db as db
     box = cell.dbbox()
     horizontal = box.width() >= box.height()
@@ -153,27 +158,17 @@ def windows(layout, cell, width, border, folder):
     return found
 
 
-def read_marker_places(report):
-    """[(rule, (x1, y1, x2, y2) in um)] of each marker in a KLayout marker database."""
+def read_report(report):
+    """A KLayout marker database: (its category names, [(rule, (x1, y1, x2, y2) in um or None)] of each marker)."""
     root = ElementTree.parse(report).getroot()
+    categories = {item.findtext("name") for item in root.iter("category")}
     found = []
     for item in root.iter("item"):
         rule = (item.findtext("category") or "").strip("'\"")
         numbers = [float(n) for value in item.iter("value") for n in re.findall(r"-?\d+(?:\.\d+)?", value.text or "")]
         xs, ys = numbers[0::2], numbers[1::2]
         found.append((rule, (min(xs), min(ys), max(xs), max(ys)) if xs and ys else None))
-    return found
-
-
-def read_markers(report):
-    """{rule: markers} from a KLayout marker database."""
-    root = ElementTree.parse(report).getroot()
-    names = [item.findtext("name") for item in root.iter("category")]
-    counts = {name: 0 for name in names}
-    for item in root.iter("item"):
-        category = (item.findtext("category") or "").strip("'\"")
-        counts[category] = counts.get(category, 0) + 1
-    return counts
+    return categories, found
 
 
 def run_window(deck, gds, name, folder, timeout):
@@ -215,7 +210,7 @@ def main():
         old.unlink()
     deck, layers = cut_deck(kit.read_text())
     (args.out / "latchup.drc").write_text(deck)
-    layout, cell, quadrants, touching, gap = own_layout(args.gds, args.top, args.cell, args.out / "own.gds")
+    layout, cell, quadrants, touching, gap = own_layout(args.gds, args.top, args.cell)
     parts = windows(layout, cell, args.window, args.border, args.out)
     lines = [f"input: {args.gds}",
              f"deck: {kit}, cut to {', '.join(RULES)} and {len(layers)} derived layers, flat, one thread a window",
@@ -228,7 +223,6 @@ def main():
     lines.append("nearest top Activ to a partition outline: " + ("none within 20 um" if gap == 20.0 else
                  "no outline or no Activ" if gap is None else f"{gap:.3f} um"))
     deck_path = args.out / "latchup.drc"
-    from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(max(1, args.jobs)) as pool:
         results = list(pool.map(lambda part: run_window(deck_path, part[0], part[1], args.out, args.timeout), parts))
     counted = {rule: 0 for rule in RULES}
@@ -248,11 +242,11 @@ def main():
         if not report.is_file():
             failed.append(f"{name}: klayout wrote no report")
             continue
-        categories = read_markers(report)
+        categories, markers = read_report(report)
         for rule in RULES:
             if rule not in categories:
                 failed.append(f"{name}: the report has no category {rule}")
-        for rule, place in read_marker_places(report):
+        for rule, place in markers:
             if rule not in RULES:
                 failed.append(f"{name}: a marker of an unexpected rule {rule}")
                 continue
