@@ -24,15 +24,27 @@ ORFS = $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 # The views, ECO and hand-off SDC scripts read the finished layout and are no input of the
 # stages before it.
-LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
+LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl %/balance.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
 SYNTH_KEY := $(call key,$(QUADRANT_RTL) $(QUADRANT_DIR)/rtl.mk $(QUADRANT_CONFIG) \
   $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc,depth $(LANE_FIFO_DEPTH) $(FLOW_HOME))
 FLOORPLAN_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
   floorplan.tcl tracks.tcl setup.tcl pdn.tcl pdn_check.tcl),$(SYNTH_KEY))
 PLACE_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
   pins.tcl scan_stitch.tcl place_check.tcl),$(FLOORPLAN_KEY))
+# QUADRANT_CLOCK_BALANCE=1 builds the tree of trial q-cts-5 (runs/clock-4.rst)
+# in place of the signed-off one: long leaves split without a stage, every
+# buffer under a clock gate beside it, and delay cells ahead of the early
+# leaves. It is off by default, and the default keys are those of release 1.0.
+QUADRANT_CLOCK_BALANCE ?= 0
+ifeq ($(QUADRANT_CLOCK_BALANCE),1)
+CTS_KEY := $(call key,$(addprefix $(QUADRANT_DIR)/, \
+  layout.mk clock_pre.tcl clock_post_balanced.tcl clock_balance.tcl) $(PROJECT_DIR)/flow/lib/balance.tcl,$(PLACE_KEY) balance)
+CTS_HOOK := POST_CTS_TCL=$(QUADRANT_DIR)/clock_post_balanced.tcl
+else
 CTS_KEY := $(call key,$(addprefix $(QUADRANT_DIR)/, \
   layout.mk clock_pre.tcl clock_post.tcl),$(PLACE_KEY))
+CTS_HOOK :=
+endif
 # The stock repair at global route fixes hold too. There only misses past
 # the margin below are repaired, and the scripted ECO mends the rest against
 # sign-off's parasitics. The margin came in when that repair ran at a few
@@ -61,7 +73,7 @@ PLACE = $(ORFS) do-place do-3_6_place_repair_timing && \
   cp $(QUADRANT_RESULTS)/3_6_place_repair_timing.odb $(QUADRANT_OUT)/placed.odb
 # The tree starts from the timing-repaired placement, which the stock flow
 # keeps beside 3_place.odb.
-CTS = cp $(QUADRANT_OUT)/placed.odb $(QUADRANT_RESULTS)/3_place.odb && $(ORFS) do-cts
+CTS = cp $(QUADRANT_OUT)/placed.odb $(QUADRANT_RESULTS)/3_place.odb && $(ORFS) $(CTS_HOOK) do-cts
 ROUTE = $(ORFS) HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) do-route
 FINAL = $(ORFS) do-finish && $(ORFS) do-gds
 RESULTS_ROOT := $(BUILD_DIR)/results/ihp-sg13g2/hze_quadrant

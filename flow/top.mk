@@ -31,7 +31,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
 # Keys hash the inputs' contents and settings with the key of the stage
 # before, as for the quadrant.
 top_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
-TOP_LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl,$(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl))
+TOP_LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl %/balance.tcl,$(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl))
 VIEWS_KEY := $(call top_key,$(TOP_DIR)/quadrant_views.tcl \
   $(TOP_PROJECT_DIR)/constraints/hze_quadrant.func.sdc $(wildcard $(QUADRANT_SOURCE)) \
   $(wildcard $(VIEW_FILES)),$(QUADRANT_VIEWS))
