@@ -45,17 +45,7 @@ foreach net [$block getNets] {
   $output setSigType CLOCK
   [$leaf findITerm A] connect $net
   [$leaf findITerm X] connect $output
-  set x 0
-  set y 0
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found px py
-    $iterm disconnect
-    $iterm connect $output
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  $leaf setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-  $leaf setPlacementStatus PLACED
+  hang_loads $leaf [lindex [load_places $sinks] 0] $output
 }
 utl::info FLW 939 "$inner inner clock nets give their sinks a leaf buffer"
 
@@ -77,39 +67,8 @@ for {set round 0} {$round < 10} {incr round} {
   }
   if {![llength $over]} break
   foreach net $over {
-    set root [[$net getFirstOutput] getInst]
-    set places [lmap iterm [clock_loads $net] {
-      lassign [$iterm getAvgXY] found x y
-      list $iterm $x $y
-    }]
-    set xs [lmap place $places {lindex $place 1}]
-    set ys [lmap place $places {lindex $place 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places]
-    set half [expr {[llength $ordered] / 2}]
     incr clones
-    set clone [odb::dbInst_create $block [$root getMaster] clkbuf_clone_$clones]
-    set output [odb::dbNet_create $block clknet_clone_$clones]
-    $output setSigType CLOCK
-    [$clone findITerm A] connect [[$root findITerm A] getNet]
-    [$clone findITerm X] connect $output
-    foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] \
-      buffer [list $root $clone] {
-      set x 0
-      set y 0
-      foreach entry $group {
-        lassign $entry iterm px py
-        if {$buffer eq $clone} {
-          $iterm disconnect
-          $iterm connect $output
-        }
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-      }
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-    }
+    split_loads [[$net getFirstOutput] getInst] [clock_loads $net] clkbuf_clone_$clones clknet_clone_$clones
   }
 }
 set left 0

@@ -79,6 +79,7 @@ foreach entry $::bank_clock_pins {
 # buffer at its half's centre. The split adds no stage: a buffer below the
 # leaf made half the quadrant's registers 0.15 ns later than the rest
 # (signoff-5 read again, runs/clock-4.rst).
+source [file join [file dirname [info script]] ../lib/balance.tcl]
 set split_span 200.0
 set splits 0
 foreach inst [$block getInsts] {
@@ -94,39 +95,10 @@ foreach inst [$block getInsts] {
     lappend sinks $iterm
   }
   if {[llength $sinks] < 2} continue
-  set places [lmap iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    list $iterm $x $y
-  }]
-  set xs [lmap place $places {lindex $place 1}]
-  set ys [lmap place $places {lindex $place 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lassign [load_places $sinks] places width height
   if {($width + $height) / double($dbu) <= $split_span} continue
-  set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places]
-  set half [expr {[llength $ordered] / 2}]
   incr splits
-  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$splits]
-  set output [odb::dbNet_create $block clknet_split_$splits]
-  $output setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm X] connect $output
-  foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] \
-    buffer [list $inst $copy] {
-    set x 0
-    set y 0
-    foreach entry $group {
-      lassign $entry iterm px py
-      if {$buffer eq $copy} {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-  }
+  split_loads $inst $sinks clkbuf_split_$splits clknet_split_$splits
 }
 utl::info FLW 943 "$splits long clock leaves split by a copy of their buffer"
 

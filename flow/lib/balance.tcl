@@ -17,6 +17,55 @@ proc is_clock_cell {inst} {
   regexp {^sg13g2_(buf|dlygate|slgcp|inv)} [[$inst getMaster] getName]
 }
 
+# The loads of a clock buffer halved along their longer side: the buffer
+# keeps the first half, and a copy of it on the same input, named NAME with
+# the output net NET_NAME, drives the second. Each sits at its half's
+# centre. No stage is added. Returns the copy.
+# the loads with their places, and the width and height (DBU) that they span
+proc load_places {loads} {
+  set places [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  list $places [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# A buffer at the centre of the loads, each given as {iterm x y}; with an
+# OUTPUT net, the loads move onto it.
+proc hang_loads {buffer entries output} {
+  set x 0
+  set y 0
+  foreach entry $entries {
+    lassign $entry iterm px py
+    if {$output ne ""} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  $buffer setLocation [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc split_loads {buffer loads name net_name} {
+  set block [ord::get_db_block]
+  lassign [load_places $loads] places width height
+  set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places]
+  set half [expr {[llength $ordered] / 2}]
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm X] connect $output
+  hang_loads $buffer [lrange $ordered 0 [expr {$half - 1}]] {}
+  hang_loads $copy [lrange $ordered $half end] $output
+  return $copy
+}
+
 # the leaf buffer of each sink, and the latest arrival of each leaf's sinks
 set ::leaf_only {}
 proc leaf_arrivals {} {
