@@ -202,7 +202,10 @@ is still open.
        the test clock mux and after each root gate.
      - flat-4: insertion 4.558 ns at slow, fixed; ``clk_tdc`` skew 0.845 ns
        at slow (0.410 ns at fast) is open, nearly all inside the quadrant's
-       tree (0.70 ns within each quadrant)
+       tree (0.70 ns within each quadrant); a rebuilt quadrant tree
+       (q-cts-5, behind ``QUADRANT_CLOCK_BALANCE=1``) spread 0.155 ns at
+       the clock-tree stage and 0.517 ns routed (q-route-5), with setup
+       -0.918 ns, and was not taken in (``runs/clock-4.rst``)
    * - C2
      - The top's own registers and the divided-clock gates were clocked 2 to
        3 ns ahead of the quadrants' registers (flat skew 3.28 ns, crossing

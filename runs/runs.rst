@@ -623,6 +623,46 @@ and are estimates.
      - 
      - 
      - 
+   * - q-cts-5
+     - ``69cf0b7``, ``a38af30`` (``QUADRANT_CLOCK_BALANCE=1``)
+     - trial tree at the clock-tree stage on release 1.0's placement: long leaves split without a stage, leaves for sinks on inner nets, copies over a fanout of 8, buffers beside their clock gates, 2,343 delay cells ahead of early leaves; ``clk_tdc`` 1.972 to 2.127 ns (0.155 ns) at slow with placement parasitics, against 0.480 ns for release 1.0's tree (``runs/clock-4.rst``)
+     - -0.00
+     - 
+     - +0.05
+     - 
+     - 
+     - 
+     - 
+   * - q-route-5
+     - ``69cf0b7``, ``a38af30`` (``QUADRANT_CLOCK_BALANCE=1``)
+     - q-cts-5 routed; read with sign-off's extraction: 1.879 to 2.396 ns (0.517 ns) at slow, 0.277 ns at fast; worst setup on the descriptor table's register read port; not taken into the flow
+     - -0.918
+     - 
+     - -0.19
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - q-trim-1 to q-trim-5
+     - one-off readings on q-route-5
+     - master swaps of the delay cells in the timer against sign-off's slow extraction, five rules; best 0.457 ns (1st to 99th percentile 0.273 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - q-eco-10
+     - ECO script of this pass, not committed
+     - first ECO round on q-route-5 with q-trim-4's trim: spread 0.534 to 0.473 ns, setup -0.991 to -0.470 ns by sizing, 22,524 routing violations after the router's first pass; stopped
+     - -0.470
+     - 
+     - 
+     - 
+     - not finished
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -651,3 +691,4 @@ Records
    clock-3
    release-1
    release-2
+   clock-4

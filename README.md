@@ -111,6 +111,7 @@ Other targets:
 | `make signoff` | every level from the checkout to GDS, `signoff run` on each, and the project's reports; hours |
 | `make function` | testbench through `signoff`, both levels |
 | `make quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-final` | the quadrant flow, stage by stage |
+| `make -C flow quadrant-cts QUADRANT_CLOCK_BALANCE=1 BUILD_DIR=DIR` | the quadrant's trial clock tree (q-cts-5), not signed off, in a build folder DIR of its own that holds a copy of `build/flow` (in `build/flow` it would replace the signed-off tree) |
 | `make quadrant-eco` | timing ECO on the routed quadrant in two rounds (variants `eco1` and `eco`), each against sign-off's parasitics of the database before it; clock buffers over the fanout limit are cloned |
 | `make quadrant-signoff`, `quadrant-eco-parasitics`, `quadrant-views` | the quadrant's whole sign-off run; parasitics of the ECO'd layout, then its LEF and Liberty, one corner a session |
 | `make top-final`, `top-eco`, `top-signoff` | the top flow on the routed quadrant's views (`make quadrant-views`) to GDS, its timing ECO against sign-off's parasitics, and its sign-off run |
@@ -160,7 +161,17 @@ where it is a target:
   history gates, the long-leaf split) add up to 0.3 ns on some branches;
   and the top's registers lie after the quadrants'. Delay buffers ahead of
   the early subtrees, tried on the clock-tree database (q-bal-1, q-bal-2),
-  left the spread at 0.42 to 0.47 ns. The quadrant's tree was not rebuilt.
+  left the spread at 0.42 to 0.47 ns. A rebuilt quadrant tree (q-cts-5,
+  `runs/clock-4.rst`) mends the causes found in signoff-5's tree: long
+  leaves split without a stage, leaves for the sinks on inner tree nets,
+  fanout copies made at the tree stage, the buffers under each clock gate
+  beside it, and delay cells ahead of the early leaves sized against the
+  timer. It spread 0.155 ns at the clock-tree stage, but 0.517 ns routed
+  (q-route-5), since long clock wires came out up to 0.34 ns off the
+  placement estimate. It missed setup by 0.918 ns on the descriptor table's
+  register read port. Trims of its delay cells against the extracted wires
+  reached 0.457 ns at best (q-trim-4). It is not taken into the flow; it
+  stays behind `QUADRANT_CLOCK_BALANCE=1`, off by default.
 - Flat timing (flat-6): `func` setup -0.146 ns at slow on `scan_out[7]`,
   and `shift` hold -0.099 ns (slow) and -0.042 ns (fast) on the ring node's
   input ports. Both are port budgets: flat, they count from the mean clock
@@ -200,4 +211,10 @@ where it is a target:
   renaming and the SPEF divider reading are written in `flow/lib/eco.tcl`,
   `flow/lib/views.tcl` and `flow/lib/handoff_sdc.tcl`;
   the clone puts a second `sg13g2_buf_16` on the output of a
-  `sg13g2_slgcp_1` clock gate, which slows that gate.
+  `sg13g2_slgcp_1` clock gate, which slows that gate, and counts antenna
+  diodes as loads (18 clones on the trial tree, q-eco-10). The trial tree's
+  `flow/hze_quadrant/clock_post_balanced.tcl` repeats the bank-pin and
+  repair parts of `clock_post.tcl`, and `split_loads` and `hang_loads` in
+  `flow/lib/balance.tcl` have the shape of the three repairs above; they
+  stay apart so that release 1.0's stage keys hold, until the trial tree is
+  taken into the flow or dropped.
