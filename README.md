@@ -27,6 +27,9 @@ handoff`, then `signoff run --release` on each level (all in
 `runs/release-2.rst`). No layout changed since top-o (commit `7c03466`) and
 the quadrant's q-eco-6; every flow stage came back from the build cache,
 keyed on its inputs' contents, and every sign-off run and report ran anew.
+Since then, a rebuilt quadrant clock tree has been tried and left out of
+the flow (`runs/clock-4.rst`). The default flow's stage keys, the layouts
+and the figures in the targets table are still release 1.0's.
 
 - `hze_quadrant`: `SIGNOFF PASS` in the whole run (30 checks pass, DRC
   with the kit's extra rules, LVS, timing at every corner in both modes,
