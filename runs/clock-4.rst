@@ -206,6 +206,13 @@ trim after the clone. This was an ECO script of this pass, not committed.
 - The run was stopped after about 12 minutes of routing. It is not in the build
   cache of release 1.0.
 
+q-eco-11: q-eco-10 run again to its end, from 22:52 to 00:14. Its clone,
+trim and setup repair printed the same lines. The detailed router went
+from 22,524 to 7,117 violations in its second pass and reached 0 after a
+few more passes. The antenna rounds then routed again and left 1 net with
+2 pin violations. No extraction or reading of its result was made, and
+the second ECO round was not run.
+
 Conclusions
 -----------
 

@@ -663,6 +663,16 @@ and are estimates.
      - not finished
      - 
      - 
+   * - q-eco-11
+     - ECO script of this pass, not committed
+     - q-eco-10 run to its end (82 min): routing violations 22,524, then 7,117, then 0; 1 antenna net left; not extracted, second round not run
+     - 
+     - 
+     - 
+     - 
+     - 0 (router), 1 antenna net
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
