@@ -17,10 +17,8 @@
 # 0.155 ns; routed (q-route-5) it was 0.517 ns, so this tree is not taken
 # into the flow.
 
-source [file join [file dirname [info script]] ../lib/balance.tcl]
-
+# clock_post_balanced.tcl has sourced flow/lib/balance.tcl already.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Sinks on an inner net of the tree (beside buffers, gates or inverters)
 # come one stage early. They get a leaf buffer of their own on that net.
@@ -107,8 +105,8 @@ detailed_placement
 # latest sinks less a margin. Each leaf gets the entry of the ladder below
 # whose delay at slow, driving one sg13g2_buf_16 (read in the timer on a
 # test netlist), is nearest to what it lacks; later rounds measure again and
-# move each leaf one entry up or down while it misses by more than the
-# tolerance.
+# move each leaf that misses by more than the tolerance to the entry nearest
+# to its own delay plus what it still lacks.
 set ladder {
   {}
   {sg13g2_buf_8}
@@ -133,7 +131,6 @@ set_propagated_clock [all_clocks]
 
 # the delay cells in front of a leaf, taken out; returns the leaf's net above
 proc unchain {leaf} {
-  set block [ord::get_db_block]
   set net [[$leaf findITerm A] getNet]
   while {1} {
     set driver [$net getFirstOutput]
