@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR := build
 THREADS ?= 6
-LANE_FIFO_DEPTH ?= 8
+LANE_FIFO_DEPTH ?= 16
 export TMPDIR ?= /tmp
 
 SIGNOFF = signoff run -j 8

@@ -4,7 +4,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_DIR)/build/flow
 NUM_CORES ?= 6
 FLOW_CPUS ?=
-LANE_FIFO_DEPTH ?= 8
+LANE_FIFO_DEPTH ?= 16
 
 QUADRANT_DIR := $(PROJECT_DIR)/flow/hze_quadrant
 QUADRANT_CONFIG := $(QUADRANT_DIR)/config.mk

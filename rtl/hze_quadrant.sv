@@ -4,7 +4,7 @@
 // Between passes the scan engine takes the banks over to clear, allocate and
 // read out the pool.
 module hze_quadrant #(
-  parameter int LANE_FIFO_DEPTH = 8
+  parameter int LANE_FIFO_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

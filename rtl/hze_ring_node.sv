@@ -90,14 +90,15 @@ module hze_ring_node (
     .sync_out (ack_seen)
   );
 
-  // input register, which the accept flop also keeps empty for a third
-  // cycle after the reset ends
+  // input register. After the reset the accept flop keeps it empty until an
+  // edge that samples ring_in_valid low, so that a packet cut by the reset,
+  // or begun inside the reset's dropped cycles, is dropped whole.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      accept <= 1'b1;
+      accept <= accept | ~ring_in_valid;
       in_valid <= ring_in_valid & accept;
     end
   end

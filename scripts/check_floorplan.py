@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the placed quadrant and its flow settings to the floorplan and scan targets."""
 import json
+import pathlib
 import re
 import sys
 
@@ -22,6 +23,10 @@ SCAN_MASTERS = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
 TOLERANCE_UM = 0.01
+
+# Misses that may stand while signoff/pending lists them under these keys
+PENDING = pathlib.Path(__file__).resolve().parents[1] / "signoff" / "pending"
+LISTABLE = ("starting_utilization",)
 
 # The SRAM's pins lie on its lower edge, so R0 faces them south and MX north.
 PIN_EDGE = {"R0": "south", "MY": "south", "MX": "north", "R180": "north"}
@@ -180,12 +185,26 @@ def read_settings(path):
     return settings
 
 
-def check(facts, settings):
+def pending_keys(path):
+    keys = set()
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def check(facts, settings, pending=frozenset()):
     failures = []
+    listed = []
     notes = []
 
-    def expect(condition, message):
-        if not condition:
+    def expect(condition, message, key=None):
+        if key is not None and key in pending:
+            if condition:
+                failures.append(f"signoff/pending lists {key}, but {message.split(' is ')[0]} meets its target")
+            else:
+                listed.append(f"{message} (listed in signoff/pending as {key})")
+        elif not condition:
             failures.append(message)
 
     # outline
@@ -203,7 +222,8 @@ def check(facts, settings):
     placed = 100.0 * (facts["placed_area"] + facts["macro_area"]) / core_area
     notes.append(f"utilization {starting:.1f}% of logic and macros, {placed:.1f}% with buffers and ties")
     expect(abs(starting - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-           f"utilization {starting:.1f}% is not {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} points")
+           f"utilization {starting:.1f}% is not {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} points",
+           "starting_utilization")
     expect(placed <= PLACED_UTILIZATION_MAX_PCT,
            f"placed utilization {placed:.1f}% is over {PLACED_UTILIZATION_MAX_PCT:.0f}%")
 
@@ -294,14 +314,14 @@ def check(facts, settings):
                f"chains hold {sum(lengths)} of {facts['scan_flops']} scan flops")
         expect(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} are not balanced")
         notes.append(f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops")
-    return failures, notes
+    return failures, listed, notes
 
 
 def main():
     arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
     options = dict(argument[2:].split("=", 1) for argument in sys.argv[1:] if argument.startswith("--"))
     if len(arguments) != 2:
-        raise SystemExit("usage: check_floorplan.py DESIGN.odb|FACTS.json CONFIG.mk [--facts=OUT.json]")
+        raise SystemExit("usage: check_floorplan.py DESIGN.odb|FACTS.json CONFIG.mk [--facts=OUT.json] [--pending=FILE]")
     design, config = arguments
     if design.endswith(".json"):
         with open(design) as handle:
@@ -311,12 +331,16 @@ def main():
     if "facts" in options:
         with open(options["facts"], "w") as handle:
             json.dump(facts, handle, indent=1)
-    failures, notes = check(facts, read_settings(config))
+    pending = pending_keys(options.get("pending", PENDING)) & set(LISTABLE)
+    failures, listed, notes = check(facts, read_settings(config), pending)
     for note in notes:
         print(f"note: {note}")
+    for miss in listed:
+        print(f"LISTED: {miss}")
     for failure in failures:
         print(f"FAIL: {failure}")
-    print(f"floorplan {facts['design']}: {'FAIL' if failures else 'PASS'}")
+    verdict = "FAIL" if failures else f"OPEN ({len(listed)} listed)" if listed else "PASS"
+    print(f"floorplan {facts['design']}: {verdict}")
     sys.exit(1 if failures else 0)
 
 

@@ -204,6 +204,7 @@ module hze_tb;
   bit zone_mismatch [256];
   int frame_ends [$];
   int frames_done;
+  int frames_wanted = 0;
   int words_taken;
 
   function automatic void reset_mirror();
@@ -470,9 +471,8 @@ module hze_tb;
   bit lane_paced = 1;
   int lane_occupancy = 50;
   int always_occupancy = 20;
-  bit [7:0] uniform_pattern [16];
-  longint uniform_slots;
-  longint uniform_valid;
+  int uniform_occupancy = 50;
+  longint pass_edges = 0;
   int special_last_kind [16];       // 0 none, 1 coarse bin, 2 fine bin; for the last edge of a pass
   int special_last_pass [16];
   int special_last_zone [16];
@@ -548,6 +548,7 @@ module hze_tb;
           pass_first = launch;
           pass_last = launch + mirror_coarse_cycles - 1;
           pass_known = 1;
+          pass_edges += mirror_coarse_cycles;
           apply_history(pass_first, tdc_edge);
         end
         COMMAND_FINE_START: begin
@@ -563,6 +564,7 @@ module hze_tb;
           pass_first = launch;
           pass_last = launch + mirror_fine_cycles - 1;
           pass_known = 1;
+          pass_edges += mirror_fine_cycles;
           apply_history(pass_first, tdc_edge);
         end
         COMMAND_PASS_END: begin
@@ -571,6 +573,9 @@ module hze_tb;
           else if (launch <= pass_last)
             fail($sformatf("PASS_END launched at edge %0d, inside the pass that ends at edge %0d", launch, pass_last));
           pass_known = 0;
+
+          // the lane model's losses leave the histograms before these are used
+          model_run_to(pass_last);
           if (array_state == ARRAY_COARSE) begin
             compute_allocation();
             window_count = 0;
@@ -650,9 +655,22 @@ module hze_tb;
     return value;
   endfunction
 
+  // the fine windows hold from the last window word to the end of the fine pass
+  function automatic bit fine_windows_known();
+    return array_state == ARRAY_WINDOWS_DONE || array_state == ARRAY_FINE;
+  endfunction
+
+  // The array learns that a pass has opened only when it captures the start command,
+  // so uniform traffic runs from the moment that a pass can open.
+  function automatic bit pass_pending();
+    if (array_state == ARRAY_WINDOWS_DONE)
+      return 1;
+    return (array_state == ARRAY_IDLE || array_state == ARRAY_RESULTS) && frames_seen < frames_wanted;
+  endfunction
+
   function automatic int uniform_time(int zone);
     int span;
-    if (array_state == ARRAY_FINE && captured_active[zone])
+    if (fine_windows_known() && captured_active[zone])
       return captured_fstart[zone] + urand(captured_size[zone] << (captured_fshift[zone] + 4));
     span = 32 << mirror_cshift[zone];
     if (mirror_cstart[zone] + span > 16384)
@@ -687,25 +705,14 @@ module hze_tb;
           end
         end
         TRAFFIC_UNIFORM: begin
-          if (open && edge_number >= pass_first + 3) begin
-            int position;
-            position = int'((edge_number - pass_first - 3) % 8);
-            if (position == 0) begin
-              uniform_pattern[lane] = 0;
-              while ($countones(uniform_pattern[lane]) < 4)
-                uniform_pattern[lane][urand(8)] = 1'b1;
-            end
-            uniform_slots++;
-            if (uniform_pattern[lane][position]) begin
-              valid = 1;
-              uniform_valid++;
+          if ((open || pass_pending()) && urand(100) < uniform_occupancy) begin
+            valid = 1;
+            global_zone = 64 * (lane / 4) + zone;
+            for (int tries = 0; tries < 64 && fine_windows_known() && !captured_active[global_zone]; tries++) begin
+              zone = urand(64);
               global_zone = 64 * (lane / 4) + zone;
-              for (int tries = 0; tries < 64 && array_state == ARRAY_FINE && !captured_active[global_zone]; tries++) begin
-                zone = urand(64);
-                global_zone = 64 * (lane / 4) + zone;
-              end
-              tdc_time = uniform_time(global_zone);
             end
+            tdc_time = uniform_time(global_zone);
           end
         end
         TRAFFIC_ALWAYS: begin
@@ -753,7 +760,7 @@ module hze_tb;
   // lane model: FIFO, head, lookup and bin stages, round-robin per bank
   // ------------------------------------------------------------------
 
-  localparam int LANE_FIFO_DEPTH = 8;
+  localparam int LANE_FIFO_DEPTH = 16;
 
   // The model runs this many edges behind the lanes, because the bench learns
   // that a pass was open only when it captures the start command.
@@ -810,6 +817,28 @@ module hze_tb;
     return ((pool_bin >> 1) + zone) & 3;
   endfunction
 
+  // A timestamp that the lane model loses leaves the expected histograms, so that the
+  // scoreboard follows a lane that overflows. exp_binned counts the binned and the lost,
+  // so one lost outside its window moves there from OUT_OF_WINDOW. A saturated bin keeps
+  // its count.
+  function automatic void unscore(int lane, int zone, int tdc_time);
+    int quadrant;
+    int global_zone;
+    int index;
+    quadrant = lane / 4;
+    global_zone = 64 * quadrant + zone;
+    index = (model_pass_kind == 1) ? coarse_bin_of(global_zone, tdc_time) : fine_bin_of(global_zone, tdc_time);
+    if (index < 0) begin
+      exp_out_of_window[quadrant]--;
+      exp_binned[quadrant]++;
+    end else if (model_pass_kind == 1) begin
+      if (coarse_hist[global_zone][index] < 65535)
+        coarse_hist[global_zone][index]--;
+    end else if (fine_hist[global_zone][index] < 65535) begin
+      fine_hist[global_zone][index]--;
+    end
+  endfunction
+
   // one clk_tdc cycle of all lanes, with what was sampled at its first edge
   function automatic void model_step(longint edge_number);
     bit arrival [16];
@@ -847,6 +876,7 @@ module hze_tb;
       // a full FIFO at the start of the cycle loses the arrival
       if (arrival[lane] && model_fifo_count[lane] == LANE_FIFO_DEPTH) begin
         model_lost[lane]++;
+        unscore(lane, history_zone[slot][lane], history_time[slot][lane]);
         arrival[lane] = 0;
       end
 
@@ -879,16 +909,20 @@ module hze_tb;
     end
   endfunction
 
+  function automatic void model_run_to(longint last_edge);
+    while (model_edge <= last_edge) begin
+      model_step(model_edge);
+      model_edge++;
+    end
+  endfunction
+
   function automatic void model_follow(longint edge_number);
     if (pass_known) begin
       model_pass_kind = pass_kind;
       model_pass_first = pass_first;
       model_pass_last = pass_last;
     end
-    while (model_edge <= edge_number - MODEL_LAG) begin
-      model_step(model_edge);
-      model_edge++;
-    end
+    model_run_to(edge_number - MODEL_LAG);
   endfunction
 
   // ------------------------------------------------------------------
@@ -1094,6 +1128,10 @@ module hze_tb;
 
   bit ring_on_scan_clock = 0;
 
+  // every byte on ring_out while logging is on, for the framing checks
+  bit ring_logging = 0;
+  logic [7:0] ring_out_log [$];
+
   function automatic void ring_tick();
     if (ring_on_scan_clock)
       return;
@@ -1108,6 +1146,8 @@ module hze_tb;
     end else begin
       ring_reset_seen = 0;
       if (ring_out_valid === 1'b1) begin
+        if (ring_logging)
+          ring_out_log.push_back(ring_out_data);
         ring_partial = {ring_partial[47:0], ring_out_data};
         ring_partial_count++;
         if (ring_partial_count == 7) begin
@@ -1142,6 +1182,24 @@ module hze_tb;
   function automatic void ring_send(logic [55:0] packet);
     for (int i = 6; i >= 0; i--)
       ring_tx.push_back({1'b1, packet[8 * i +: 8]});
+  endfunction
+
+  function automatic string ring_log_text();
+    string text;
+    text = "";
+    foreach (ring_out_log[i])
+      text = {text, $sformatf(" %02h", ring_out_log[i])};
+    return (text == "") ? " nothing" : text;
+  endfunction
+
+  // the bytes logged since the last clear must be exactly this one packet
+  function automatic void check_ring_log(string name, logic [55:0] packet);
+    bit whole;
+    whole = ring_out_log.size() == 7;
+    for (int i = 0; i < 7 && whole; i++)
+      whole = ring_out_log[i] === packet[8 * (6 - i) +: 8];
+    if (!whole)
+      fail($sformatf("%s: ring_out carried%s, expected only %014h", name, ring_log_text(), packet));
   endfunction
 
   function automatic logic [55:0] request_packet(bit write, int unsigned address, int unsigned data, int hop);
@@ -1386,7 +1444,9 @@ module hze_tb;
     ring_release_edge = ring_edge;
   endtask
 
-  // bytes in the first 3 clk_ring cycles after release are dropped, so wait for the fourth
+  // The node drops every byte up to the third clk_ring edge after release, and then takes
+  // only a packet that follows an edge with ring_in_valid low. The input is idle here, so
+  // a request sent from the third edge on is taken.
   task automatic ring_wait_after_release();
     while (ring_edge < ring_release_edge + 3)
       @(posedge clk_ring);
@@ -1412,8 +1472,6 @@ module hze_tb;
       end
     end
   endtask
-
-  int frames_wanted = 0;
 
   task automatic start_frame(bit raw, bit continuous = 0);
     frames_wanted = frames_done + 1;
@@ -1479,7 +1537,7 @@ module hze_tb;
         if (lost_sum == 0)
           fail($sformatf("quadrant %0d lost nothing in a run that overflows its lane FIFOs", q));
         if (longint'(data) + lost_sum != exp_binned[q])
-          fail($sformatf("quadrant %0d: BINNED %0d + LOST %0d is not the %0d offered in window", q, data, lost_sum, exp_binned[q]));
+          fail($sformatf("quadrant %0d: BINNED %0d + LOST %0d is not the %0d expected", q, data, lost_sum, exp_binned[q]));
       end else if (longint'(data) != exp_binned[q]) begin
         fail($sformatf("BINNED of quadrant %0d is %0d, expected %0d", q, data, exp_binned[q]));
         for (int lane = 0; lane < 4 && !lost_registers; lane++) begin
@@ -1810,12 +1868,31 @@ module hze_tb;
     wait_edges(16);
   endtask
 
-  // sustained load at 50% occupancy, bins uniform within the windows
+  // sustained load: a timestamp on each lane at each edge of both passes with probability
+  // one half, zone and time uniform within the windows
+  localparam int WORKLOAD_BLOCK_CYCLES = 2048;
+  localparam int WORKLOAD_BLOCKS = 20;
+
+  function automatic longint model_lost_total();
+    longint total;
+    total = 0;
+    for (int lane = 0; lane < 16 + loop_end_offset; lane++)
+      total += model_lost[lane];
+    return total;
+  endfunction
+
+  // One long frame, not several short ones, because the power run takes its full-load
+  // window from the first coarse pass and its idle window from the end of the first frame.
   task automatic run_workload();
-    int cycles;
-    cycles = 8 * 160 + 3;
+    longint lost_before;
+    longint lost_now;
+    int lossy_blocks;
+    longint offered_total;
+    longint binned_sum;
+    longint out_of_window_sum;
+    longint lane_edges;
     reg_write(REG_THRESHOLD, 2);
-    set_pass_lengths(cycles, cycles);
+    set_pass_lengths(WORKLOAD_BLOCKS * WORKLOAD_BLOCK_CYCLES, WORKLOAD_BLOCKS * WORKLOAD_BLOCK_CYCLES);
     for (int q = 0; q < 4 + loop_end_offset; q++) begin
       set_window(64 * q + 5, 1000 + 97 * q, 4);
       set_window(64 * q + 22, 8000, 6 + q % 2);
@@ -1823,16 +1900,55 @@ module hze_tb;
       set_window(64 * q + 63, 16000, 9);
     end
     traffic = TRAFFIC_UNIFORM;
-    uniform_slots = 0;
-    uniform_valid = 0;
+    pass_edges = 0;
     start_frame(0);
+
+    // loss in each block of 2,048 pass edges, once the lane model has stepped through it
+    lossy_blocks = 0;
+    lost_before = 0;
+    for (int pass = 1; pass <= 2; pass++) begin
+      wait_state(pass == 1 ? ARRAY_COARSE : ARRAY_FINE, 40000);
+      for (int block = 0; block < WORKLOAD_BLOCKS + loop_end_offset; block++) begin
+        while (model_edge < pass_first + longint'(WORKLOAD_BLOCK_CYCLES) * (block + 1))
+          wait_edges(1);
+        lost_now = model_lost_total();
+        if (lost_now != lost_before) begin
+          lossy_blocks++;
+          note($sformatf("workload: %s pass edges %0d to %0d lost %0d timestamps", pass == 1 ? "coarse" : "fine",
+                         WORKLOAD_BLOCK_CYCLES * block, WORKLOAD_BLOCK_CYCLES * (block + 1) - 1, lost_now - lost_before));
+        end
+        lost_before = lost_now;
+      end
+    end
     wait_frames(frames_wanted, 200000);
     traffic = TRAFFIC_NONE;
+
+    // counters, with the lane model's loss allowed where it has any
+    for (int q = 0; q < 4 + loop_end_offset; q++)
+      lossy_quadrant[q] = model_lost[4 * q] + model_lost[4 * q + 1] + model_lost[4 * q + 2] + model_lost[4 * q + 3] > 0;
     check_idle_status();
     check_counters();
-    $display("FIGURE lane_occupancy_pct %0d", (100 * uniform_valid + uniform_slots / 2) / (uniform_slots > 0 ? uniform_slots : 1));
+
+    offered_total = 0;
+    for (int lane = 0; lane < 16 + loop_end_offset; lane++)
+      offered_total += offered[lane];
+    binned_sum = 0;
+    out_of_window_sum = 0;
+    for (int q = 0; q < 4 + loop_end_offset; q++) begin
+      binned_sum += exp_binned[q];
+      out_of_window_sum += exp_out_of_window[q];
+    end
+    lane_edges = 16 * pass_edges;
+    $display("FIGURE lane_occupancy_pct %0d", (100 * offered_total + lane_edges / 2) / (lane_edges > 0 ? lane_edges : 1));
     $display("FIGURE lost_timestamps %0d", lost_read_total);
-    note($sformatf("workload: %0d timestamps offered in %0d lane-cycles", uniform_valid, uniform_slots));
+    note($sformatf("workload: %0d timestamps offered in %0d lane-edges of the passes, %0d in window, %0d lost",
+                   offered_total, lane_edges, binned_sum, lost_read_total));
+    note($sformatf("workload: %0d of %0d blocks of %0d pass edges lost timestamps", lossy_blocks, 2 * WORKLOAD_BLOCKS,
+                   WORKLOAD_BLOCK_CYCLES));
+    if (out_of_window_sum != 0)
+      fail($sformatf("stimulus plan: %0d workload timestamps fell outside their windows", out_of_window_sum));
+    if (lost_read_total != 0)
+      fail($sformatf("workload: %0d of %0d timestamps lost at 50%% lane occupancy", lost_read_total, offered_total));
   endtask
 
   // bursts, back-to-back updates, full FIFOs and saturation
@@ -2463,8 +2579,10 @@ module hze_tb;
   task automatic run_reset_ring();
     int status;
     int unsigned data;
+    longint first_edge;
+    logic [55:0] forwarded;
     reg_write(REG_THRESHOLD, 6);
-    set_pass_lengths(1500, 900);
+    set_pass_lengths(4000, 900);
     small_frame(0, 10);
 
     // in flight: the request is in, the response is lost
@@ -2484,29 +2602,85 @@ module hze_tb;
     end
 
     // a packet whose last bytes arrive in the three cycles after release is dropped whole,
-    // and the access behind it, at the fourth edge, is answered
+    // and so is a write right behind it with no idle cycle between them. The write sets
+    // CONTINUOUS, which CTRL takes during a frame.
+    ring_rx.delete();
+    ring_out_log.delete();
+    ring_logging = 1;
     @(posedge clk_ring);
     #5.0;
+    first_edge = ring_edge;
     ring_sending_in_reset = 1;
     fork
       ring_reset(1000.0);
       begin
-        longint first_edge;
-        first_edge = ring_edge;
         while (ring_edge < first_edge + 6)
           @(posedge clk_ring);
         ring_send(request_packet(1, REG_THRESHOLD, 77, 0));
+        ring_send(request_packet(1, REG_CTRL, 4, 0));
       end
     join
     ring_sending_in_reset = 0;
-    ring_wait_after_release();
-    if (ring_tx.size() > 0)
-      fail("stimulus plan: the dropped packet was still being sent at the fourth edge after release");
+    if (ring_release_edge != first_edge + 10)
+      fail("stimulus plan: the cut packet does not end at the third edge after release");
+    ring_wait_ticks(40);
+    if (ring_out_log.size() != 0)
+      fail($sformatf("cut packet and the write behind it: ring_out carried%s, expected nothing", ring_log_text()));
+    ring_rx.delete();
+    ring_access(0, REG_CTRL, 0, status, data);
+    if (status != STATUS_DONE || data != 0) begin
+      fail($sformatf("CTRL read after an idle cycle: status %0d data %08h, expected 00 and 0", status, data));
+      reg_write(REG_CTRL, 0);
+    end
+
+    // a packet across the release, its header sampled in reset and the rest on the six
+    // edges after it, then a packet after one idle cycle, forwarded whole
+    if (array_state != ARRAY_COARSE && array_state != ARRAY_ALLOCATE)
+      fail($sformatf("stimulus plan: the packet across the release comes in array state %s, with no frame running",
+                     array_state.name()));
+    forwarded = {1'b0, 1'b0, 2'b00, 4'd3, 16'h2468, 32'h1357_9BDF};
+    ring_rx.delete();
+    ring_out_log.delete();
+    @(posedge clk_ring);
+    #5.0;
+    first_edge = ring_edge;
+    ring_sending_in_reset = 1;
+    fork
+      ring_reset(3.5 * ring_period_ns);
+      begin
+        while (ring_edge < first_edge + 2)
+          @(posedge clk_ring);
+        ring_send(56'h45_010B_0609_0607);
+        ring_tx.push_back(9'h000);
+        ring_send(forwarded);
+      end
+    join
+    ring_sending_in_reset = 0;
+    if (ring_release_edge != first_edge + 3)
+      fail("stimulus plan: the cut packet's header is not sampled at the last edge before release");
+    while (ring_tx.size() > 0)
+      ring_wait_ticks(1);
+    ring_wait_ticks(6);
+    check_ring_log("packet across the release", {forwarded[55:52], 4'd2, forwarded[47:0]});
+    ring_rx.delete();
+
+    // the first request after a reset, from the second edge after release, is dropped whole,
+    // and a read after one idle cycle is answered
+    ring_out_log.delete();
+    @(posedge clk_ring);
+    #33.0;
+    ring_reset(RING_RESET_NS);
+    @(posedge clk_ring);
+    if (ring_edge != ring_release_edge + 1)
+      fail("stimulus plan: the first request after reset does not start at the second edge after release");
+    ring_send(56'h45_0407_0E04_0301);
+    ring_tx.push_back(9'h000);
     ring_access(0, REG_THRESHOLD, 0, status, data);
+    ring_wait_ticks(2);
+    check_ring_log("first request after release", {1'b1, 1'b0, 2'b00, 4'd0, 16'(REG_THRESHOLD), 32'(mirror_threshold)});
     if (status != STATUS_DONE || data != mirror_threshold)
-      fail($sformatf("after dropped bytes: status %0d data %0d, expected 00 and %0d", status, data, mirror_threshold));
-    if (ring_rx.size() > 0)
-      fail($sformatf("%0d packets came out for bytes sent during rst_ring_n", ring_rx.size()));
+      fail($sformatf("read behind the dropped request: status %0d data %0d, expected 00 and %0d", status, data, mirror_threshold));
+    ring_logging = 0;
     ring_rx.delete();
 
     // while the response goes out
@@ -3248,7 +3422,7 @@ module hze_tb;
       rng_state = rng_state * 31 + test_name[i];
     if (rng_state == 0)
       rng_state = 1;
-    watchdog_us = (test_name == "burst") ? 1500.0 : 900.0;
+    watchdog_us = (test_name == "burst") ? 1500.0 : (test_name == "workload") ? 2000.0 : 900.0;
     settings_ready = 1;
     fork
       begin

@@ -15,7 +15,7 @@ export VERILOG_FILES = $(QUADRANT_RTL)
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc
 export FLOW_SDC_FILE = $(QUADRANT_DIR)/flow.sdc
 export SDC_FILE = $(FLOW_SDC_FILE)
-LANE_FIFO_DEPTH ?= 8
+LANE_FIFO_DEPTH ?= 16
 export VERILOG_TOP_PARAMS = LANE_FIFO_DEPTH $(LANE_FIFO_DEPTH)
 
 # SRAM banks
@@ -43,9 +43,9 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # floorplan
-# A 2:1 core on the site and row grid, 53% filled by the scan-replaced cells
-# of the first synthesis at LANE_FIFO_DEPTH 8 (706,587 um2) and the four banks
-# (385,067 um2): 268 rows of 3.78 um by 4,221 sites of 0.48 um.
+# The outline frozen at RTL freeze: a 2:1 core on the site and row grid,
+# 268 rows of 3.78 um by 4,221 sites of 0.48 um. The specification's floorplan
+# section gives its fill.
 export DIE_AREA = 0 0 2035.68 1020.60
 export CORE_AREA = 4.8 3.78 2030.88 1016.82
 export REMOVE_ABC_BUFFERS = 1
