@@ -104,7 +104,7 @@ quadrant-eco: quadrant-eco1-parasitics
 QUADRANT_SIGNOFF := $(BUILD_DIR)/signoff/hze_quadrant
 RUN_QUADRANT_SIGNOFF = signoff run signoff/hze_quadrant.toml -j $(THREADS) --out $(QUADRANT_SIGNOFF)
 quadrant-signoff: quadrant-eco
-	-$(RUN_QUADRANT_SIGNOFF)
+	$(RUN_QUADRANT_SIGNOFF)
 
 # Timing views from sign-off's parasitics of the ECO'd layout, each corner in
 # a session of its own
@@ -183,7 +183,7 @@ top-eco: top-parasitics
 	$(TOP_FLOW) $@
 
 top-signoff:
-	-signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
+	signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
 
 scan-flush-top:
 	python3 scripts/scan_flush.py hze_top $(TOP_FINAL_NETLIST) $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_top
@@ -191,41 +191,56 @@ scan-flush-top:
 # Every level from the checkout to GDS, the sign-off command on each, and the
 # project's own reports. The quadrant flow runs alone on FLOW_THREADS; then
 # its whole sign-off run goes side by side with its views and the top flow,
-# and the reports that read the top's sign-off run go last. A step that fails
-# does not stop the ones that do not need it.
+# and the reports that read the top's sign-off run go last. Each step keeps
+# its log and exit status in SIGNOFF_STEPS_DIR and ends without error, so
+# that a step that fails stops none after it. The target then ends non-zero
+# when a step failed, could not run, or missed outside signoff/pending.
 FLOW_THREADS ?= 12
+SIGNOFF_STEPS_DIR := $(BUILD_DIR)/signoff/steps
+SIGNOFF_RESULTS := $(SIGNOFF_STEPS_DIR)/results.tsv
 signoff:
 	$(MAKE) quadrant-eco THREADS=$(FLOW_THREADS)
+	rm -rf $(SIGNOFF_STEPS_DIR)
 	-$(MAKE) -k -j 4 signoff-steps
+	-python3 scripts/signoff_results.py --steps $(SIGNOFF_STEPS_DIR) --pending signoff/pending --out $(SIGNOFF_RESULTS) \
+	  --step quadrant-signoff=$(QUADRANT_SIGNOFF) --step views --step top-final --step top-signoff=$(TOP_SIGNOFF) \
+	  --step four-state --step scan-flush-quadrant --step scan-flush-top --step flat-timing:flat_timing \
+	  --step crossing-skew:insertion_delay --step idle-power --step latchup-top; \
+	  echo $$? > $(SIGNOFF_STEPS_DIR)/results.rc
 	$(MAKE) handoff
+	@exit $$(cat $(SIGNOFF_STEPS_DIR)/results.rc)
+
+# $(call signoff_step,NAME,COMMAND) runs COMMAND with its log and exit status
+# kept under NAME
+signoff_step = mkdir -p $(SIGNOFF_STEPS_DIR) && \
+  { ( $(2) ); echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).rc; } 2>&1 | tee $(SIGNOFF_STEPS_DIR)/$(1).log
 
 SIGNOFF_STEPS := so-quadrant-signoff so-views so-top-final so-top-signoff so-four-state \
   so-scan-flush-quadrant so-scan-flush-top so-flat-timing so-crossing-skew so-idle-power so-latchup-top
 .PHONY: signoff-steps $(SIGNOFF_STEPS)
 signoff-steps: $(SIGNOFF_STEPS)
 so-quadrant-signoff:
-	-$(RUN_QUADRANT_SIGNOFF)
+	$(call signoff_step,quadrant-signoff,$(RUN_QUADRANT_SIGNOFF))
 so-views:
-	$(RUN_ECO_PARASITICS)
-	$(RUN_VIEWS)
+	$(call signoff_step,views,$(RUN_ECO_PARASITICS) && $(RUN_VIEWS))
 so-top-final: so-views
-	$(MAKE) top-eco
+	$(call signoff_step,top-final,$(MAKE) top-eco)
 so-top-signoff: so-top-final so-quadrant-signoff
-	-signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
+	$(call signoff_step,top-signoff,signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF))
 so-four-state:
-	-python3 scripts/four_state.py
+	$(call signoff_step,four-state,python3 scripts/four_state.py)
 so-scan-flush-quadrant:
-	-python3 scripts/scan_flush.py hze_quadrant $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_quadrant
+	$(call signoff_step,scan-flush-quadrant,python3 scripts/scan_flush.py hze_quadrant $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_quadrant)
 so-scan-flush-top: so-top-final
-	-python3 scripts/scan_flush.py hze_top $(TOP_FINAL_NETLIST) $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_top
+	$(call signoff_step,scan-flush-top,python3 scripts/scan_flush.py hze_top $(TOP_FINAL_NETLIST) $(QUADRANT_NETLIST) --build $(BUILD_DIR)/scan/flush_top)
 so-flat-timing: so-top-signoff
-	-$(FLAT) --modes func shift --check timing --out $(BUILD_DIR)/flat/timing
+	$(call signoff_step,flat-timing,$(FLAT) --modes func shift --check timing --out $(BUILD_DIR)/flat/timing)
 so-crossing-skew: so-top-signoff
-	-$(FLAT) --modes func --check clocks --out $(BUILD_DIR)/flat/clocks
+	$(call signoff_step,crossing-skew,$(FLAT) --modes func --check clocks --out $(BUILD_DIR)/flat/clocks)
 so-idle-power: so-top-signoff
-	-$(IDLE_POWER)
+	$(call signoff_step,idle-power,$(IDLE_POWER))
 so-latchup-top: so-top-final
-	-$(LATCHUP_TOP)
+	$(call signoff_step,latchup-top,$(LATCHUP_TOP))
 
 # flat timing across both levels and the crossing-skew report, from the
 # final netlists and parasitics that each level's sign-off run writes

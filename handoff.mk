@@ -14,6 +14,8 @@ HANDOFF_QUADRANT_SIGNOFF = $(BUILD_DIR)/signoff/hze_quadrant
 HANDOFF_TOP_SIGNOFF = $(BUILD_DIR)/signoff/hze_top
 FLAT_CLOCKS_DIR ?= $(BUILD_DIR)/flat/clocks
 POWER_DIR ?= $(BUILD_DIR)/power
+# the steps' results of make signoff, which the manifest carries
+HANDOFF_RESULTS ?= $(BUILD_DIR)/signoff/steps/results.tsv
 
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -28,7 +30,7 @@ HANDOFF_INPUTS = $(HANDOFF_QUADRANT_RUN)/6_final.gds $(HANDOFF_TOP_RUN)/6_final.
   $(HANDOFF_QUADRANT_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/layout/final.odb \
   $(foreach corner,slow fast,$(FLAT_CLOCKS_DIR)/func_$(corner).log $(FLAT_CLOCKS_DIR)/func_$(corner).sinks.csv \
     $(FLAT_CLOCKS_DIR)/func_$(corner).crossings.csv) \
-  $(POWER_DIR)/idle_power.rpt
+  $(POWER_DIR)/idle_power.rpt $(HANDOFF_RESULTS)
 
 # The reports must come from the final netlists and parasitics that are
 # handed off, so none may be older than these.
@@ -72,7 +74,8 @@ handoff-inputs:
 	  if [ ! -s $$file ]; then echo "handoff: missing $$file"; missing=1; fi; \
 	done; \
 	for file in $(HANDOFF_REPORTED); do \
-	  for report in $(FLAT_CLOCKS_DIR)/func_slow.log $(FLAT_CLOCKS_DIR)/func_fast.log $(POWER_DIR)/idle_power.rpt; do \
+	  for report in $(FLAT_CLOCKS_DIR)/func_slow.log $(FLAT_CLOCKS_DIR)/func_fast.log $(POWER_DIR)/idle_power.rpt \
+	    $(HANDOFF_RESULTS); do \
 	    if [ -s $$file ] && [ -s $$report ] && [ $$report -ot $$file ]; then \
 	      echo "handoff: $$report is older than $$file"; missing=1; \
 	    fi; \
@@ -203,4 +206,5 @@ handoff-collect: handoff-views handoff-sdc handoff-reports
 	  row hze_top/hze_top_crossings_$$corner.csv $(FLAT_CLOCKS_DIR)/func_$$corner.crossings.csv $(FLAT_CLOCKS_DIR); \
 	done; \
 	row hze_top/hze_top_idle_power.rpt $(POWER_DIR)/idle_power.rpt $(POWER_DIR)
-	python3 scripts/handoff_manifest.py --list $(HANDOFF_WORK)/list.tsv --out $(HANDOFF_DIR) --root $(PROJECT_DIR)
+	python3 scripts/handoff_manifest.py --list $(HANDOFF_WORK)/list.tsv --results $(HANDOFF_RESULTS) \
+	  --out $(HANDOFF_DIR) --root $(PROJECT_DIR)

@@ -48,7 +48,7 @@ def run_session(args, mode, corner, checks, out):
     files = CORNERS[corner] + netlists + [spef for _, spef in spefs] + [sdc]
     missing = [str(f) for f in files if not f.is_file()]
     if missing:
-        return [f"missing file {name}" for name in missing], {check: False for check in checks}
+        return [f"missing file {name}" for name in missing], {check: False for check in checks}, False
 
     prefix = out.resolve() / f"{mode}_{corner}"
     pathlib.Path(f"{prefix}.timing.rpt").unlink(missing_ok=True)
@@ -74,7 +74,13 @@ def run_session(args, mode, corner, checks, out):
     report = [line for line in lines if not line.startswith(("Warning", "Error"))] + unread[:10]
     if len(unread) > 10:
         report.append(f"... {len(unread) - 10} more in {prefix}.log")
-    return report, passed
+
+    # A session judged in full read every input, annotated every loaded net
+    # and gave each check a verdict.
+    judged = all(f"{VERDICTS[check]}: PASS" in lines or
+                 any(line.startswith(f"{VERDICTS[check]}: FAIL") for line in lines) for check in checks)
+    complete = not unread and judged and "parasitics: 0 loaded nets not annotated" in lines
+    return report, passed, complete
 
 
 def main():
@@ -83,17 +89,26 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     results = {check: True for check in checks}
+    incomplete = []
     for mode in args.modes:
         for corner in args.corners:
             start = time.monotonic()
-            report, passed = run_session(args, mode, corner, checks, out)
+            report, passed, complete = run_session(args, mode, corner, checks, out)
             print(f"== {args.design} {mode} {corner} ({time.monotonic() - start:.0f} s)")
             for line in report:
                 print(f"  {line}")
             for check in checks:
                 results[check] &= passed[check]
+            if not complete:
+                incomplete.append(f"{mode} {corner}")
     for check in checks:
         print(f"{VERDICTS[check]} {args.design}: {'PASS' if results[check] else 'FAIL'}")
+
+    # Exit 1 is a miss on inputs read in full, and 2 a session that could
+    # not judge them.
+    if incomplete:
+        print(f"not judged in full: {', '.join(incomplete)}")
+        return 2
     return 0 if all(results.values()) else 1
 
 

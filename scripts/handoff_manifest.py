@@ -9,6 +9,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 MANIFEST = "manifest.tsv"
+RESULTS = ("pass", "open", "listed", "fail", "not run")
 
 
 class HandoffError(Exception):
@@ -35,6 +36,25 @@ def read_list(path):
     if doubled:
         raise HandoffError(f"{path} lists {doubled[0]} more than once")
     return entries
+
+
+def read_results(path):
+    """Rows of make signoff's results as (step, result, detail), after their header line."""
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        raise HandoffError(f"no results of make signoff: {error}")
+    if not lines or lines[0] != "step\tresult\tdetail":
+        raise HandoffError(f"{path}: expected the header step, result and detail")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in RESULTS:
+            raise HandoffError(f"{path}:{number}: expected a step, one of {', '.join(RESULTS)} and a detail, found '{line}'")
+        rows.append(tuple(fields))
+    if not rows:
+        raise HandoffError(f"{path} lists no steps")
+    return rows
 
 
 def sha256(path):
@@ -89,10 +109,12 @@ def main():
     parser.add_argument("--list", required=True, help="destination, source and run of every file, tab-separated")
     parser.add_argument("--out", required=True, help="hand-off folder")
     parser.add_argument("--root", default=str(ROOT), help="checkout whose commit is recorded")
+    parser.add_argument("--results", required=True, help="step, result and detail of each step of make signoff")
     args = parser.parse_args()
     out = pathlib.Path(args.out).resolve()
     try:
         entries = read_list(args.list)
+        results = read_results(args.results)
         commit, changes = git_state(pathlib.Path(args.root))
         collect(entries, out)
         rows = []
@@ -108,9 +130,13 @@ def main():
     state = f"dirty, {len(changes)} tracked files changed" if changes else "clean"
     lines = [f"# commit {commit} ({state})"]
     lines += [f"# changed {name}" for name in changes]
+    failed = [step for step, result, _ in results if result in ("fail", "not run")]
+    lines.append(f"# make signoff: {'FAIL (' + ', '.join(failed) + ')' if failed else 'every step passed or is listed in signoff/pending'}")
+    lines += [f"# step {step}: {result}, {detail}" for step, result, detail in results]
     lines += ["path\tbytes\tsha256\trun"] + rows
     (out / MANIFEST).write_text("\n".join(lines) + "\n")
-    print(f"handoff: {len(rows)} files in {out}, commit {commit[:12]} ({state})")
+    print(f"handoff: {len(rows)} files in {out}, commit {commit[:12]} ({state}), "
+          f"{len(failed)} of {len(results)} steps of make signoff failed")
     return 0
 
 

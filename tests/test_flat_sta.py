@@ -1,4 +1,5 @@
-"""Flat timing and the clock report pass a sound two-level design and fail on each bad input."""
+"""Flat timing and the clock report pass a sound two-level design, fail on each bad input, and end with status 2
+where a session could not judge its inputs."""
 import pathlib
 import subprocess
 import sys
@@ -45,15 +46,16 @@ class FlatSta(unittest.TestCase):
 
     def test_sdc_error_fails(self):
         result = run(self.out, sdc=CASES / "skew_top_missing_port.sdc")
-        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(result.returncode, 2, result.stdout)
         self.assertIn("port 'in_valid' not found", result.stdout)
         self.assertIn("flat timing skew_top: FAIL", result.stdout)
         self.assertIn("clock report skew_top: FAIL", result.stdout)
 
     def test_missing_spef_fails(self):
         result = run(self.out, block_spef=CASES / "skew_block_routed.spef")
-        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(result.returncode, 2, result.stdout)
         self.assertIn("missing file", result.stdout)
+        self.assertIn("not judged in full: func slow, func fast", result.stdout)
         self.assertIn("flat timing skew_top: FAIL", result.stdout)
 
     def test_unannotated_net_fails(self):
@@ -62,7 +64,7 @@ class FlatSta(unittest.TestCase):
         partial = self.out / "skew_top_partial.spef"
         partial.write_text(spef[:start] + spef[spef.index("*END", start) + len("*END"):])
         result = run(self.out, top_spef=partial)
-        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(result.returncode, 2, result.stdout)
         self.assertIn("parasitics: 1 loaded nets not annotated", result.stdout)
         self.assertIn("flat timing skew_top: FAIL", result.stdout)
         self.assertIn("clock report skew_top: FAIL", result.stdout)

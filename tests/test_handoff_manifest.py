@@ -1,4 +1,5 @@
-"""The hand-off manifest lists every file with its hash and run, and fails on a missing, empty or unlisted file."""
+"""The hand-off manifest lists every file with its hash and run and every step's result of make signoff, and fails on
+a missing, empty or unlisted file or a missing or unreadable results table."""
 import hashlib
 import pathlib
 import subprocess
@@ -8,6 +9,10 @@ import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "handoff_manifest.py"
+RESULTS = ("step\tresult\tdetail\n"
+           "quadrant-signoff\topen\tSIGNOFF OPEN, its misses in signoff/pending, build/signoff/hze_quadrant\n"
+           "flat-timing\tlisted\texit 1, a miss listed in signoff/pending as flat_timing\n"
+           "idle-power\tfail\texit 1\n")
 
 
 class Manifest(unittest.TestCase):
@@ -24,11 +29,14 @@ class Manifest(unittest.TestCase):
     def tearDown(self):
         self.folder.cleanup()
 
-    def run_list(self, rows):
+    def run_list(self, rows, results=RESULTS):
         listing = self.base / "list.tsv"
         listing.write_text("".join("\t".join(str(field) for field in row) + "\n" for row in rows))
-        return subprocess.run([sys.executable, str(SCRIPT), "--list", str(listing), "--out", str(self.out)],
-                              capture_output=True, text=True)
+        table = self.base / "results.tsv"
+        if results is not None:
+            table.write_text(results)
+        return subprocess.run([sys.executable, str(SCRIPT), "--list", str(listing), "--results", str(table),
+                               "--out", str(self.out)], capture_output=True, text=True)
 
     def test_files_are_listed_with_hash_and_run(self):
         result = self.run_list([("hze_quadrant/hze_quadrant.v", self.netlist, self.runs / "signoff"),
@@ -42,6 +50,23 @@ class Manifest(unittest.TestCase):
         self.assertTrue(any(line.startswith("hze_quadrant/hze_quadrant.func.sdc\t") and line.endswith("\tcheckout")
                             for line in lines))
         self.assertEqual((self.out / "hze_quadrant" / "hze_quadrant.v").read_bytes(), self.netlist.read_bytes())
+        self.assertIn("# make signoff: FAIL (idle-power)", lines)
+        self.assertIn("# step quadrant-signoff: open, SIGNOFF OPEN, its misses in signoff/pending, "
+                      "build/signoff/hze_quadrant", lines)
+        self.assertIn("# step flat-timing: listed, exit 1, a miss listed in signoff/pending as flat_timing", lines)
+        self.assertIn("# step idle-power: fail, exit 1", lines)
+
+    def test_missing_results_fail(self):
+        result = self.run_list([("hze_quadrant/hze_quadrant.v", self.netlist, self.runs / "signoff")], results=None)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("handoff: no results of make signoff", result.stdout)
+        self.assertFalse((self.out / "manifest.tsv").exists())
+
+    def test_unknown_result_fails(self):
+        result = self.run_list([("hze_quadrant/hze_quadrant.v", self.netlist, self.runs / "signoff")],
+                               results="step\tresult\tdetail\nidle-power\tskipped\tnot wanted\n")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("results.tsv:2: expected a step, one of pass, open, listed, fail, not run", result.stdout)
 
     def test_missing_file_fails(self):
         absent = self.runs / "signoff" / "parasitics" / "slow_1p08V_125C.spef"
