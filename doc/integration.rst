@@ -225,11 +225,10 @@ synchronizer of its own. Either can be asserted alone and at any time.
      - 200 ns
      - ``clk_ring``
 
-At power-up, the clocks must run before either reset is asserted, since a
-quadrant behind a closed root gate only sees its reset while ``clk_tdc``
-runs. The testbench asserts both resets together, releases ``rst_ring_n``
-after 300 ns and ``rst_n`` after 700 ns, and that order is the one that has
-been simulated on the netlists. Until ``rst_n`` is released the ring node
+At power-up, the clocks must run for at least 400 ns before either reset is
+first asserted. The testbench asserts both resets together, releases
+``rst_ring_n`` after 300 ns and ``rst_n`` after 700 ns, and that order is the
+one that has been simulated on the netlists. Until ``rst_n`` is released the ring node
 answers accesses to the block's registers with status ``01`` (in reset), and
 after it is released the first access is carried out. Every other rule of the
 resets is in *Interface*, section Resets.

@@ -190,13 +190,19 @@ so ``clk_rd`` and ``clk_arr`` stretch once by one ``clk_tdc`` period and never
 get a short pulse. ``win_clk`` stretches with them. When ``phase`` is already
 aligned nothing changes. A pulse that arrives while ``rst_n`` is asserted loads
 the whole counter with 1, so that ``clk_rd`` rises two edges after the
-capture, since no logic on the divided clocks is live then. That load
-can give ``win_clk`` one irregular period, while ``win_valid`` is 0.
+capture, since no logic on the divided clocks is live then. ``win_clk``
+follows bit 1 of the counter, so that load can cut one high or low time of
+``win_clk`` to one ``clk_tdc`` period, while ``win_valid`` is 0.
 
 The clock generator repeats ``div_sync`` at least once every 32 ``clk_tdc``
 cycles, always in the cycle before a rising edge of the packetizer's
 ``clk_rd``, so every ``rst_n`` assertion of the minimum length holds at least
 one pulse.
+
+While the packetizer's ``clk_rd`` is out of step with the block's, the two
+sides sample ``res_*`` and ``res_ready`` at different edges, so ``res_ready``
+must be 0. They are in step again from the second ``clk_tdc`` edge after the
+edge that captures ``div_sync``.
 
 The phase counter, the ``div_sync`` register and the ``win_clk`` register are
 not reset by ``rst_n``. They keep running through a reset, so that the
@@ -232,9 +238,11 @@ changes only just after its clock edge. While ``rst_n`` is asserted:
   register.
 
 After release, every register of the register map (see Registers) holds its reset
-value, the sequencer is idle and the SRAM contents are undefined. The output
-ports are known from the first edge of their clock after release, with
-``res_data``, ``win_data`` and ``ring_out_data`` at 0. Data and pipeline
+value, the sequencer is idle and the SRAM contents are undefined.
+``res_valid``, ``res_data``, ``win_valid`` and ``win_data`` are 0 from the
+first edge of their clock in ``rst_n`` until the first word after it.
+``ring_out_valid`` and ``ring_out_data`` are 0 from the first ``clk_ring``
+edge of ``rst_ring_n`` until the first byte after it. Data and pipeline
 registers whose contents are qualified by a valid bit have no reset, and
 neither have the phase counter, the ``div_sync`` register and the ``win_clk``
 register, which are described above. The first frame clears the pools before
@@ -246,8 +254,9 @@ take effect, and its response is lost. Ring bytes arriving while
 ``rst_ring_n`` is asserted, and in the 3 ``clk_ring`` cycles after release (4
 when the release falls close to a ``clk_ring`` edge), are dropped. A packet cut
 by the reset is dropped, and the node takes the next packet that starts after
-a cycle with ``ring_in_valid`` low. ``ring_out_valid`` is 0 from the first ``clk_ring`` edge of the reset
-until a byte is sent after release.
+a cycle with ``ring_in_valid`` low. A packet that starts in the dropped cycles
+is therefore dropped whole too, as is one that follows a dropped packet with
+no idle cycle between them.
 
 A ring access to the node's own registers that is in flight when ``rst_n`` is
 asserted is answered with status ``01``, or with ``00`` and its result when it
@@ -290,13 +299,14 @@ opening edge. A timestamp sampled at any of these edges is binned, counted as
 out of window, or counted as lost. A timestamp sampled at any other edge is
 dropped and not counted.
 
-Inside a quadrant each lane has an input FIFO of ``LANE_FIFO_DEPTH`` entries (8
+Inside a quadrant each lane has an input FIFO of ``LANE_FIFO_DEPTH`` entries (16
 in this build) with a prefetched head register beside them, so a lane holds up to
 ``LANE_FIFO_DEPTH + 1`` timestamps. A timestamp that finds its lane's FIFO full
 at the start of its cycle is lost and counted in that lane's ``LOST`` counter,
 even when an entry leaves on the same edge. A
 timestamp outside its zone's window is counted in ``OUT_OF_WINDOW`` of its
-quadrant. Every other timestamp increments exactly one bin.
+quadrant. Every other timestamp increments exactly one bin and is counted in
+``BINNED``. A timestamp whose bin is at 65,535 counts in ``BINNED`` too.
 
 Binning
 ~~~~~~~
@@ -363,12 +373,15 @@ sequencer then goes through these phases. ``STATUS.PHASE`` shows the phase.
    * - 1
      - clear
      - every word of every bank is written to 0
-     - all four quadrants are done (256 cycles)
+     - all four quadrants are done (256 cycles); ``COARSE_START`` is launched
+       264 to 268 ``clk_tdc`` edges after the edge at which the phase becomes 1
    * - 2
      - coarse
      - command ``COARSE_START``, the pass is open for ``COARSE_CYCLES``,
        command ``PASS_END``
-     - the pass end command is sent
+     - the pass end command is sent; ``PASS_END`` is launched on the first
+       ``clk_arr`` edge at least two ``clk_tdc`` edges after the last edge of
+       the pass
    * - 3
      - allocate
      - the quadrants drain, read and clear the coarse bins, and allocate
@@ -382,7 +395,7 @@ sequencer then goes through these phases. ``STATUS.PHASE`` shows the phase.
      - fine
      - command ``FINE_START``, the pass is open for ``FINE_CYCLES``, command
        ``PASS_END``
-     - the pass end command is sent
+     - the pass end command is sent, as in phase 2
    * - 6
      - result
      - the quadrants drain, read and clear the fine segments, and return
@@ -521,6 +534,12 @@ makes the access, and sends the response when its output is free. Bytes that
 arrive while the response is sent wait in an 8-byte buffer, so nothing is
 lost.
 
+Packets may follow each other with no idle cycle. A packet ends early where
+``ring_in_valid`` falls, as an upstream node's output does when its
+``rst_ring_n`` is asserted. The node drops such a fragment when it is a
+request for itself, and otherwise forwards it as it came, a request with its
+hop count less one.
+
 .. list-table::
    :header-rows: 1
 
@@ -541,7 +560,8 @@ Registers
 ---------
 
 Addresses are byte addresses. Every register is 32 bits wide. Unused bits read
-0 and are ignored on write.
+0 and are ignored on write. An address that is not a multiple of 4 is refused
+with status ``10``.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +623,8 @@ Each quadrant ``q`` has a block at ``0x1000 * (q + 1)``.
      - RO
      - 0
      - ``[13:0]`` ``fstart``, ``[20:14]`` ``base``, ``[23:21]`` ``g - 1``,
-       ``[24]`` ``active``
+       ``[24]`` ``active``; keeps the last frame's segment until the allocate
+       phase writes it
    * - ``0x200 + 4l``
      - ``LOST[l]``
      - RW
@@ -659,7 +680,8 @@ except the scan ports.
    * - ``lane_valid``, ``lane_zone``, ``lane_time``
      - in
      - 4, 24, 56
-     - the quadrant's four lanes, registered at the top
+     - the quadrant's four lanes, registered at the top; ``lane_valid`` is 1
+       only while ``seq_phase`` is 2 or 5
    * - ``cfg_req``
      - in
      - 1
