@@ -702,3 +702,4 @@ Records
    release-1
    release-2
    clock-4
+   wl-1
