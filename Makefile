@@ -102,7 +102,10 @@ quadrant-eco: quadrant-eco1-parasitics
 
 # whole sign-off of the quadrant, which the top's levels check reads
 QUADRANT_SIGNOFF := $(BUILD_DIR)/signoff/hze_quadrant
-RUN_QUADRANT_SIGNOFF = signoff run signoff/hze_quadrant.toml -j $(THREADS) --out $(QUADRANT_SIGNOFF)
+# SIGNOFF_RECORD=--record has each level's whole run write its figures to
+# runs/signoff.csv, after a change that moved them
+SIGNOFF_RECORD ?=
+RUN_QUADRANT_SIGNOFF = signoff run signoff/hze_quadrant.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(QUADRANT_SIGNOFF)
 quadrant-signoff: quadrant-eco
 	$(RUN_QUADRANT_SIGNOFF)
 
@@ -226,7 +229,7 @@ so-views:
 so-top-final: so-views
 	$(call signoff_step,top-final,$(MAKE) top-eco)
 so-top-signoff: so-top-final so-quadrant-signoff
-	$(call signoff_step,top-signoff,signoff run signoff/hze_top.toml -j $(THREADS) --out $(TOP_SIGNOFF))
+	$(call signoff_step,top-signoff,signoff run signoff/hze_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF))
 so-four-state:
 	$(call signoff_step,four-state,python3 scripts/four_state.py)
 so-scan-flush-quadrant:

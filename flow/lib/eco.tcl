@@ -107,6 +107,49 @@ foreach net [$block getNets] {
   lappend rewired $net $output $input
 }
 utl::info FLW 977 "[expr {[llength $rewired] / 3}] clock buffers cloned under nets over a fanout of $fanout_limit"
+
+# Slew and load over the library's limits
+# At LANE_FIFO_DEPTH 16 the extracted wires on the enables of some fine
+# clock gates, and on two placement buffers, ran past the slew and load
+# limits that placement had met on its estimate (signoff-6, first run). The
+# driver of each such net is sized up, a step a round, so that every net
+# stays as routed and keeps its parasitics.
+proc over_limit_drivers {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)" $line]} continue
+    set iterm [$block findITerm [lindex $line 0]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  return [dict values $drivers]
+}
+
+set sized 0
+for {set round 0} {$round < 3} {incr round} {
+  set stronger {}
+  foreach inst [over_limit_drivers $block] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $name match stem strength]} continue
+    set master [[ord::get_db] findMaster $stem[expr {2 * $strength}]]
+    if {$master ne "NULL"} {
+      lappend stronger $inst $master
+    }
+  }
+  if {$stronger eq {}} break
+  foreach {inst master} $stronger {
+    $inst swapMaster $master
+    incr sized
+  }
+}
+utl::info FLW 978 "$sized driver sizings for slew and load over the limits"
+report_check_types -max_slew -max_capacitance -violators
 # A net that the repair creates has no parasitics in this session, so setup
 # is mended by sizing and pin swaps alone, which keep every net. The first
 # ECO let repair_design and rebuffering add nets, and strung weak fanout
