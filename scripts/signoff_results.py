@@ -3,7 +3,11 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
+
+# a script's verdict line with the parts that failed, as scripts/flat_sta.py prints them
+FAILED_PARTS = re.compile(r"^\s*(?:flat timing|clock report): FAIL \((.+)\)$")
 
 
 def pending_keys(path):
@@ -31,7 +35,21 @@ def verdict(run):
         return None
 
 
-def judge(name, status, listed_key, level_run, keys):
+def failed_parts(log):
+    """Every part that a script's verdict lines name as failed, or None without a log."""
+    try:
+        lines = pathlib.Path(log).read_text().splitlines()
+    except OSError:
+        return None
+    parts = set()
+    for line in lines:
+        found = FAILED_PARTS.match(line)
+        if found:
+            parts.update(part.strip() for part in found.group(1).split(","))
+    return parts
+
+
+def judge(name, status, listed, level_run, keys, log):
     """(result, detail) of one step. Only pass, open and listed may stand."""
     if status is None:
         return "not run", "no exit status"
@@ -47,10 +65,20 @@ def judge(name, status, listed_key, level_run, keys):
     if status == 0:
         return "pass", "exit 0"
     # Exit 1 is a miss that the script judged; any other status means that
-    # it could not judge, which no pending row excuses.
-    if status == 1 and listed_key and listed_key in keys:
-        return "listed", f"exit 1, a miss listed in signoff/pending as {listed_key}"
-    return "fail", f"exit {status}"
+    # it could not judge, which no pending row excuses. Each failed part
+    # must match the pattern of a row that signoff/pending holds.
+    if status != 1 or not listed:
+        return "fail", f"exit {status}"
+    parts = failed_parts(log)
+    if not parts:
+        return "fail", "exit 1, with no failed part named in its log"
+    rows = set()
+    for part in sorted(parts):
+        matches = [key for key, pattern in listed if key in keys and re.search(pattern, part)]
+        if not matches:
+            return "fail", f"exit 1, '{part}' is not listed in signoff/pending"
+        rows.update(matches)
+    return "listed", f"exit 1, {'; '.join(sorted(parts))}: listed in signoff/pending as {', '.join(sorted(rows))}"
 
 
 def main():
@@ -58,8 +86,8 @@ def main():
     parser.add_argument("--steps", required=True, help="folder of the steps' NAME.rc files")
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--step", action="append", required=True,
-                        help="NAME, NAME:KEY for a script whose miss may stand under the pending row KEY, "
-                             "or NAME=RUN for a sign-off run's folder")
+                        help="NAME; NAME:KEY=PATTERN[;KEY=PATTERN...] for a script whose failed parts may stand "
+                             "where each matches the PATTERN of a pending row KEY; or NAME=RUN for a sign-off run's folder")
     parser.add_argument("--out", required=True, help="table of step, result and detail")
     args = parser.parse_args()
 
@@ -67,10 +95,13 @@ def main():
     keys = pending_keys(args.pending)
     rows = []
     for entry in args.step:
-        name, _, run = entry.partition("=")
-        name, _, key = name.partition(":")
+        name, _, rules = entry.partition(":")
+        name, _, run = name.partition("=")
+        listed = [tuple(rule.split("=", 1)) for rule in rules.split(";") if rule]
+        if any(len(rule) != 2 for rule in listed):
+            parser.error(f"--step {entry}: each rule is KEY=PATTERN")
         status = exit_status(folder, name)
-        result, detail = judge(name, status, key or None, run or None, keys)
+        result, detail = judge(name, status, listed, run or None, keys, folder / f"{name}.log")
         rows.append((name, result, detail))
 
     out = pathlib.Path(args.out)

@@ -1,5 +1,5 @@
-"""make signoff's results pass passed and listed steps, and fail on a miss outside signoff/pending, a script that
-could not judge, a step that left no status and a level that is not signed off."""
+"""make signoff's results pass passed and listed steps, and fail on a miss outside signoff/pending, a failed part that
+no listed row names, a script that could not judge, a step that left no status and a level that is not signed off."""
 import json
 import pathlib
 import subprocess
@@ -9,7 +9,10 @@ import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "signoff_results.py"
-PENDING = "flat_timing              func setup -0.146 ns at slow\nhze_top:drc              tool: part 4 does not end\n"
+PENDING = ("flat_timing              shift hold -0.009 ns at slow\n"
+           "insertion_delay          clk_tdc skew 0.772 ns at slow\n"
+           "hze_top:drc              tool: part 4 does not end\n")
+CLOCKS = "crossing-skew:insertion_delay=^clk_tdc skew$;crossing_skew=crossing skew$"
 
 
 class Results(unittest.TestCase):
@@ -24,8 +27,9 @@ class Results(unittest.TestCase):
     def tearDown(self):
         self.folder.cleanup()
 
-    def status(self, name, code):
+    def status(self, name, code, log=""):
         (self.steps / f"{name}.rc").write_text(f"{code}\n")
+        (self.steps / f"{name}.log").write_text(log)
 
     def level(self, name, verdict):
         run = self.base / name
@@ -44,23 +48,39 @@ class Results(unittest.TestCase):
     def test_passed_open_and_listed_steps_pass(self):
         self.status("quadrant-signoff", 0)
         self.status("four-state", 0)
-        self.status("flat-timing", 1)
+        self.status("flat-timing", 1, "  flat timing: FAIL (hold slack)\nflat timing hze_top: FAIL\n")
+        self.status("crossing-skew", 1, "  clock report: FAIL (clk_tdc skew)\n  clock report: PASS\n")
         run = self.level("hze_quadrant", "OPEN")
-        result, rows = self.run_steps(f"quadrant-signoff={run}", "four-state", "flat-timing:flat_timing")
+        result, rows = self.run_steps(f"quadrant-signoff={run}", "four-state", "flat-timing:flat_timing=^hold slack$",
+                                      CLOCKS)
         self.assertEqual(result.returncode, 0, result.stdout)
-        self.assertEqual(rows, {"quadrant-signoff": "open", "four-state": "pass", "flat-timing": "listed"})
+        self.assertEqual(rows, {"quadrant-signoff": "open", "four-state": "pass", "flat-timing": "listed",
+                                "crossing-skew": "listed"})
+
+    def test_failed_part_without_a_row_fails(self):
+        self.status("crossing-skew", 1, "  clock report: FAIL (clk_tdc skew, clk_tdc to clk_rd crossing skew)\n")
+        result, rows = self.run_steps(CLOCKS)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(rows, {"crossing-skew": "fail"})
+        self.assertIn("'clk_tdc to clk_rd crossing skew' is not listed in signoff/pending", result.stdout)
+
+    def test_miss_with_no_named_part_fails(self):
+        self.status("flat-timing", 1, "flat timing hze_top: FAIL\n")
+        result, rows = self.run_steps("flat-timing:flat_timing=^hold slack$")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(rows, {"flat-timing": "fail"})
 
     def test_miss_outside_pending_fails(self):
         self.status("idle-power", 1)
-        self.status("crossing-skew", 1)
-        result, rows = self.run_steps("idle-power", "crossing-skew:insertion_delay")
+        self.status("flat-timing", 1, "  flat timing: FAIL (setup slack)\n")
+        result, rows = self.run_steps("idle-power", "flat-timing:flat_timing=^hold slack$")
         self.assertEqual(result.returncode, 1, result.stdout)
-        self.assertEqual(rows, {"idle-power": "fail", "crossing-skew": "fail"})
-        self.assertIn("make signoff: FAIL (idle-power, crossing-skew)", result.stdout)
+        self.assertEqual(rows, {"idle-power": "fail", "flat-timing": "fail"})
+        self.assertIn("make signoff: FAIL (idle-power, flat-timing)", result.stdout)
 
     def test_script_that_could_not_judge_fails(self):
-        self.status("flat-timing", 2)
-        result, rows = self.run_steps("flat-timing:flat_timing")
+        self.status("flat-timing", 2, "  flat timing: FAIL (hold slack)\n")
+        result, rows = self.run_steps("flat-timing:flat_timing=^hold slack$")
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(rows, {"flat-timing": "fail"})
 
