@@ -200,9 +200,10 @@ is still open.
        structure). Quadrant tree at 300 um with long leaves split, top trunk
        of strong buffers 1,400 um apart on Metal4 and Metal5, a buffer after
        the test clock mux and after each root gate.
-     - flat-4: insertion 4.558 ns at slow, fixed; ``clk_tdc`` skew 0.845 ns
-       at slow (0.410 ns at fast) is open, nearly all inside the quadrant's
-       tree (0.70 ns within each quadrant); a rebuilt quadrant tree
+     - flat-7 (release-3, ``LANE_FIFO_DEPTH`` 16): insertion 4.562 ns at
+       slow, fixed; ``clk_tdc`` skew 0.772 ns at slow (0.358 ns at fast) is
+       open, nearly all inside the quadrant's tree (0.664 ns by the
+       quadrant's own sign-off figure); a rebuilt quadrant tree
        (q-cts-5, behind ``QUADRANT_CLOCK_BALANCE=1``) spread 0.155 ns at
        the clock-tree stage and 0.517 ns routed (q-route-5), with setup
        -0.918 ns, and was not taken in (``runs/clock-4.rst``)
@@ -216,7 +217,10 @@ is still open.
        flat-3, five in flat-l), every unit clock gate and the clk_arr gate
        three; trunk and H-tree at three times the minimum spacing.
      - flat-4: every crossing direction within 0.3 ns at both corners
-       (slow 0.173 to 0.283 ns, fast 0.085 to 0.104 ns), fixed
+       (slow 0.173 to 0.283 ns, fast 0.085 to 0.104 ns); flat-7, on the
+       depth-16 layouts: ``clk_tdc`` to ``clk_rd`` 0.302 ns at slow, open
+       again (``crossing_skew`` in ``signoff/pending``), the rest within
+       0.3 ns
    * - C3
      - In ``shift`` the ring node shifted about 2.5 ns ahead of the rest
        (shift hold -0.761 ns, port skew 2.56 ns).
@@ -224,7 +228,7 @@ is still open.
      - A chain on the ring mux's ``scan_clk`` input as long as the trunk and
        the hub tap, two stages longer since top-h; ``scan_en`` stays timed.
      - top-signoff-1: shift hold met at every corner, fixed at the top;
-       flat-4 shift: hold -0.099 ns (slow) on the ring node's input ports,
+       flat-7 shift: hold -0.009 ns (slow) on the ring node's input ports,
        whose budget flat counts from an earlier mean arrival, open
    * - C4
      - 104 slew, 34 load and 2 fanout misses at the top, at antenna cells
@@ -242,7 +246,9 @@ is still open.
        no double-spacing rule on the clock roots.
      - signoff-4: SIGNOFF PASS (setup +0.055 ns, hold +0.031 ns, no
        electrical miss), after a second ECO round, clock buffers cloned over
-       the fanout limit and the SPEF's escaped names read in full; fixed
+       the fanout limit and the SPEF's escaped names read in full; fixed.
+       At depth 16, signoff-6 missed slew and load on 16 pins, and the ECO
+       now sizes up their drivers (signoff-7: SIGNOFF PASS)
    * - C6
      - The quadrant kept its own copy of the per-chain scan procedures, its
        flow SDC timed ``scan_en`` without a reference pin, and its

@@ -11,11 +11,11 @@ results and scan outputs on the east edge. It has one supply, ``VDD`` and
 ``VSS``, on TopMetal2.
 
 Figures below name the run that made them, as listed in *Runs*. Layout
-figures are from top-o and its quadrant (signoff-4) where no other run is
-named. Pin positions were read from top-e; the top's pin and floorplan
-scripts have not changed since. Both levels give ``SIGNOFF PASS`` at
-release 1.0 (release-2). The open items, the requirements not yet met among
-them, are listed at the end.
+figures are from release-3 (the top's top-p and the quadrant's q-eco-12,
+signed off in top-signoff-4 and signoff-7) where no other run is named.
+Pin positions were read from top-e; the top's pin and floorplan scripts
+have not changed since. Both levels give ``SIGNOFF PASS`` in release-3. The
+open items, the requirements not yet met among them, are listed at the end.
 
 Pins
 ----
@@ -150,9 +150,9 @@ Clocks
 Every register of both levels sits within one insertion window from the
 ``clk_tdc`` pin, under the specification's 5.1 ns. The neighbours that share
 the clock root must balance their own port registers to the same arrival.
-The crossing-skew report on the layouts of top-o and the quadrant of
-signoff-4 (flat-4, functional mode) gives these arrivals from the block's
-clock pins, earliest to latest, in ns:
+The crossing-skew report on release-3's layouts (flat-7, functional mode)
+gives these arrivals from the block's clock pins, earliest to latest, in
+ns:
 
 .. list-table::
    :header-rows: 1
@@ -162,28 +162,29 @@ clock pins, earliest to latest, in ns:
      - Slow corner
      - Fast corner
    * - ``clk_tdc``
-     - 24,803
-     - 3.354 to 4.558
-     - 1.562 to 2.138
+     - 27,395
+     - 3.428 to 4.562
+     - 1.610 to 2.139
    * - ``clk_rd``
      - 68
-     - 4.035 to 4.537
-     - 1.839 to 2.056
+     - 4.048 to 4.555
+     - 1.852 to 2.087
    * - ``clk_arr``
      - 35
-     - 3.985 to 4.420
-     - 1.803 to 2.003
+     - 4.007 to 4.435
+     - 1.825 to 2.022
    * - ``clk_ring``
      - 173
-     - 0.746 to 1.218
-     - 0.318 to 0.527
+     - 0.746 to 1.221
+     - 0.315 to 0.524
 
 The skew between ``clk_tdc`` and each divided clock at their crossing
-registers is at most 0.283 ns at the slow corner and 0.104 ns at the fast
-one, within the specification's 0.3 ns. The ``clk_tdc`` skew over all its
-registers is 0.845 ns at the slow corner against 0.6 ns, since each
-quadrant's own registers spread over 0.70 ns; at the fast corner it is
-0.410 ns. ``hze_top_clock_insertion.rpt`` of the hand-off gives the same
+registers is at most 0.128 ns at the fast corner. At the slow corner it is
+0.302 ns from ``clk_tdc`` to ``clk_rd``, against the specification's 0.3 ns,
+and at most 0.297 ns in the other directions. The ``clk_tdc`` skew over all
+its registers is 0.772 ns at the slow corner against 0.6 ns, since each
+quadrant's own registers spread over 0.72 ns; at the fast corner it is
+0.358 ns. ``hze_top_clock_insertion.rpt`` of the hand-off gives the same
 figures by quadrant and for ``scan_clk`` in ``shift``.
 
 ``clk_rd`` is our own divide by 2 and must rise in step with the packetizer's
@@ -241,8 +242,8 @@ roots select ``scan_clk``, and every clock gate is held open, the divided
 clocks' and the root gates included. Every flop then shifts on ``scan_clk`` at
 25 MHz, with ``scan_en`` high. The block has 8 chains. Chain ``k`` runs from
 ``scan_in[k]`` through chain ``k`` of each quadrant, west to east, and then
-through the top's own flops to ``scan_out[k]``. The scan flush of top-o's final netlist (with
-q-eco-6's quadrants) shifts cleanly through all of them:
+through the top's own flops to ``scan_out[k]``. The scan flush of top-p's final netlist (with
+q-eco-12's quadrants, in release-3) shifts cleanly through all of them:
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +258,16 @@ q-eco-6's quadrants) shifts cleanly through all of them:
      - 6
      - 7
    * - Flops
-     - 3,279
-     - 3,110
-     - 3,110
-     - 3,111
-     - 3,106
-     - 3,110
-     - 3,110
-     - 3,111
+     - 3,603
+     - 3,434
+     - 3,434
+     - 3,435
+     - 3,430
+     - 3,434
+     - 3,434
+     - 3,435
 
-That is 25,047 scan flops, every flop of the block. There are no lockup
+That is 27,639 scan flops, every flop of the block. There are no lockup
 latches at the ends of the chains, so the chip's scan muxes must time
 ``scan_in`` and ``scan_out`` against ``scan_clk`` within 40% of its period, as
 the ``shift`` constraints do.
@@ -296,26 +297,30 @@ its budget for the die.
      - Run
    * - static IR drop, quadrant
      - 2%
-     - 0.037%
-     - signoff-4
+     - 0.039%
+     - signoff-7
    * - static IR drop, top
      - 1%
-     - 0.08%
-     - top-signoff-2
+     - 0.079%
+     - top-signoff-4
    * - standard-cell power at full load (typical corner)
      -
-     - 153.377 mW
-     - idle-power-4
+     - 153.377 mW on release 1.0's layout; not computed on release-3's
+     - idle-power-4, idle-power-7
    * - standard-cell power between frames
      - 15% of full load
-     - 5.991 mW, 3.91%
-     - idle-power-4
+     - 5.991 mW, 3.91% on release 1.0's layout; not computed on
+       release-3's
+     - idle-power-4, idle-power-7
    * - flops behind a clock gate
      - 90%
-     - 99.5% (24,910 of 25,047)
-     - idle-power-4
+     - 99.5% (27,502 of 27,639)
+     - idle-power-7
 
-idle-power-4 reads the final netlists of both levels, clock trees included,
+The power figures are release 1.0's, of its depth-8 layout. On release-3's
+netlists the report's gate-level replay left the window port unknown, and
+it read no power (Open items). idle-power-4 reads the final netlists of both
+levels, clock trees included,
 with their typical-corner parasitics. Full load is a window of 1,024
 ``clk_tdc`` cycles inside the coarse pass of the testbench's sustained
 workload (50% lane occupancy), and idle the laser-off interval that follows
@@ -381,19 +386,25 @@ names every missing or stale input rather than hand off an incomplete set.
 Open items
 ----------
 
-* Both levels give ``SIGNOFF PASS`` in release-2, a ``make signoff`` from a
-  clean checkout with its release runs (signoff-5, top-signoff-3,
-  release-q-2, release-t-3). The top's runs leave out the kit's extra DRC
-  rules, whose LU.c part never finished on its die. A stand-in check runs
-  the kit's LU.c and LU.c1 on the top's own cells in windows and finds no
-  marker (latchup-2). This stays open as a ``tool:`` row. The quadrants
+* Both levels give ``SIGNOFF PASS`` in release-3, a ``make signoff`` from a
+  clean checkout (signoff-7, top-signoff-4), and in their ``--release``
+  runs after it (release-q-3, release-t-4). The top's runs leave out the kit's extra DRC rules,
+  whose LU.c part never finished on its die. A stand-in check runs the
+  kit's LU.c and LU.c1 on the top's own cells in windows and finds no
+  marker (latchup-3). This stays open as a ``tool:`` row. The quadrants
   pass every extra rule in their own runs.
-* Not met: the flat checks leave ``clk_tdc`` skew at 0.845 ns against
-  0.6 ns. Port budgets on ``scan_out[7]`` (``func`` setup -0.146 ns) and on
-  the ring node's inputs (``shift`` hold -0.099 ns) come out short when
-  counted from the flat mean arrival (flat-6, as flat-4 and flat-5).
-* The top's timing views are written from top-signoff-3's parasitics of
-  top-o's layout (handoff-3).
+* Not met: the flat checks leave ``clk_tdc`` skew at 0.772 ns against
+  0.6 ns and the ``clk_tdc`` to ``clk_rd`` crossing skew at 0.302 ns against
+  0.3 ns, both at the slow corner. The port budgets on the ring node's
+  inputs (``shift`` hold -0.009 ns at slow) come out short when counted from
+  the flat mean arrival (flat-7).
+* The quadrant's starting utilization is 55.8% against 53%, in the outline
+  frozen before its lane FIFOs went from 8 to 16 entries.
+* The idle-power report could not compute on release-3's netlists: its
+  gate-level replay in Icarus left the window port unknown from 355.687 us
+  on. The power figures above are of release 1.0's layout.
+* The top's timing views are written from top-signoff-4's parasitics of
+  top-p's layout (handoff-4).
 * The top's Liberty views have no timing arcs on ``res_*``, ``res_ready``,
   ``win_data`` and ``win_valid``. ``write_timing_model`` relates arcs to the
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the

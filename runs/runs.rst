@@ -673,6 +673,146 @@ and are estimates.
      - 0 (router), 1 antenna net
      - 
      - 
+   * - wl-1
+     - bench of ``2b1966b``; before it, that bench on a copy of ``014f437``
+     - bench runs ``workload`` and ``reset_ring``: random arrivals at 50% occupancy and the ring framing cases; depth 8 lost 12 of 655,182, depth 16 none in about 10.5 million over seven seeds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - q-synth-2
+     - ``2b1966b``
+     - synthesis at ``LANE_FIFO_DEPTH`` 16, from an empty build folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,435
+     - 663,539
+   * - q-place-6
+     - ``2b1966b``
+     - global placement and repair, depth 16, frozen outline: 55.8% of the core in logic and macros
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,435
+     - 759,194
+   * - q-cts-6
+     - ``2b1966b``
+     - clock tree, placement parasitics
+     - -0.13
+     - 
+     - +0.04
+     - 
+     - 
+     - 
+     - 
+   * - q-route-6
+     - ``2b1966b``
+     - global and detailed routing, 22 min
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+   * - signoff-6
+     - ``61866c5``
+     - release-3a: the quadrant's whole run on q-route-6 after release 1.0's ECO; SIGNOFF FAIL on electrical (14 slew pins, 2 load pins) and record
+     - +0.053
+     - 0
+     - +0.026
+     - 0
+     - clean
+     - 
+     - 
+   * - q-eco-12
+     - ``8814029``
+     - two ECO rounds on sign-off's parasitics, with the sizing step for slew and load (13 sizings in round 1, none in round 2)
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - signoff-7
+     - ``8814029``
+     - release-3: the quadrant's whole run, SIGNOFF PASS, 29 checks, figures recorded
+     - +0.037
+     - 0
+     - +0.025
+     - 0
+     - clean (extra rules and LVS)
+     - 45,435
+     - 
+   * - top-p
+     - ``8814029``
+     - release-3: the top flow on q-eco-12's views, to GDS, with its ECO
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - top-signoff-4
+     - ``8814029``
+     - release-3: the top's whole run, extra DRC rules left out, SIGNOFF PASS, 30 checks, figures recorded
+     - +0.044
+     - 0
+     - +0.029
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
+   * - flat-7, idle-power-7
+     - ``8814029``
+     - release-3: flat timing, clocks and idle power on signoff-7's and top-signoff-4's netlists and parasitics (``clk_tdc`` skew 0.772 ns at slow, ``clk_tdc`` to ``clk_rd`` crossing skew 0.302 ns; idle power not computed, its Icarus replay leaving the window port unknown from 355.687 us; 99.5% of flops gated)
+     - +0.037 (func)
+     - 0
+     - -0.009 (shift, slow)
+     - 
+     - 
+     - 
+     - 
+   * - latchup-3
+     - ``8814029``
+     - release-3: ``make latchup-top`` on top-p's GDS, 21 windows, LU.c 0 and LU.c1 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - release-q-3
+     - ``8814029``
+     - ``signoff run --release`` of the quadrant after release-3's ``make signoff``; SIGNOFF PASS, 30 checks pass, ``record`` among them
+     - +0.037
+     - 0
+     - +0.025
+     - 0
+     - clean (extra rules and LVS)
+     - 
+     - 
+   * - release-t-4
+     - ``8814029``
+     - ``signoff run --release`` of the top after release-3's ``make signoff``; SIGNOFF PASS, 31 checks pass
+     - +0.044
+     - 0
+     - +0.029
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -703,3 +843,5 @@ Records
    release-2
    clock-4
    wl-1
+   q-route-6
+   release-3

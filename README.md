@@ -13,28 +13,31 @@ register-ring node.
 
 ![Routed quadrant](runs/hze_quadrant_routed.png)
 
-*The routed quadrant after its timing ECO (run q-eco-6, signed off in signoff-4): two SRAMs along the
+*The routed quadrant at `LANE_FIFO_DEPTH` 16 after its timing ECO (run q-eco-12, signed off in signoff-7): two SRAMs along the
 north edge with pins facing south, two mirrored along the south edge, the
 logic band between them under the TopMetal1 supply straps, and every pin in
 the north gap. Its clock nets are in `runs/hze_quadrant_clock.png`, and the
-top's clock structure along its strip (top-o) in `runs/hze_top_clock.png`.*
+top's clock structure along its strip in `runs/hze_top_clock.png`.*
 
-**Status: release 1.0. Both levels give `SIGNOFF PASS`, but the design
-does not yet meet every requirement.** Release 1.0 is the commit titled
-"Release 1.0" (tag `v1.0`). Its figures come from release-2: one
-`make signoff` from a clean checkout of commit `f00af12`, with `make
-handoff`, then `signoff run --release` on each level (all in
-`runs/release-2.rst`). No layout changed since top-o (commit `7c03466`) and
-the quadrant's q-eco-6; every flow stage came back from the build cache,
-keyed on its inputs' contents, and every sign-off run and report ran anew.
-Since then, a rebuilt quadrant clock tree has been tried and left out of
-the flow (`runs/clock-4.rst`). The default flow's stage keys, the layouts
-and the figures in the targets table are still release 1.0's.
+**Status: both levels laid out again after release 1.0, and both give
+`SIGNOFF PASS`, but the design does not yet meet every requirement.** Since
+release 1.0 (tag `v1.0`) the ring node frames a packet cut by `rst_ring_n`
+as the interface's Resets section says, the lane FIFOs hold the planned 16
+entries, the bench's workload draws random arrivals, and `make signoff`
+ends non-zero when a step misses outside `signoff/pending`. Both levels
+were laid out again from synthesis. The figures come from release-3: one
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
+`8814029`, whose layouts and sign-off runs are described in
+`runs/release-3.rst`. Later commits changed only the results script, the
+pending list, the documents and the records, and no layout. After it,
+`signoff run --release` gave `SIGNOFF PASS` on each level from the same
+checkout (release-q-3, release-t-4).
 
-- `hze_quadrant`: `SIGNOFF PASS` in the whole run (30 checks pass, DRC
-  with the kit's extra rules, LVS, timing at every corner in both modes,
+- `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-7 (29 checks pass,
+  DRC with the kit's extra rules, LVS, timing at every corner in both modes,
   gate-level simulation and mutants among them) and in its release run.
-- `hze_top`: `SIGNOFF PASS` in the whole run and in its release run. Its
+- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-4 (30 checks) and
+  in its release run. Its
   runs leave out the kit's extra DRC rules, as the tool allows above 10,000
   cells and as its release bars do, because their LU.c part has never
   finished on the top's die (360 min in top-signoff-2). The project's
@@ -42,11 +45,13 @@ and the figures in the targets table are still release 1.0's.
   own cells in windows and finds no marker. This stays open as the `tool:`
   row `hze_top:drc` in `signoff/pending`.
 - Not met, each in `signoff/pending` with its figure: flat `clk_tdc` skew
-  at slow is 0.845 ns against 0.6 ns, most of it inside the quadrant's own
-  tree. Port budgets on `scan_out[7]` (`func`) and on the ring node's inputs
-  (`shift`) miss when counted from the flat mean arrival. Flat insertion is
-  4.558 ns against 5.1 ns, and every crossing direction is within 0.3 ns at
-  both corners.
+  at slow is 0.772 ns against 0.6 ns, most of it inside the quadrant's own
+  tree. The `clk_tdc` to `clk_rd` crossing skew at slow is 0.302 ns against
+  0.3 ns. The ring node's input port budgets in `shift` miss hold by 0.009
+  ns at slow when counted from the flat mean arrival. The quadrant's
+  starting utilization is 55.8% against 53%, since the outline stayed
+  frozen when the FIFOs doubled. The idle-power report could not compute
+  on release-3's netlists, so `make signoff` ended non-zero.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -57,35 +62,32 @@ or a failing test.
 
 ## Targets and results
 
-Figures are from release-2 (`runs/release-2.rst`): `make signoff` from a
-clean checkout of commit `f00af12`, on the layouts of the quadrant's q-eco-6
-and the top's top-o (commit `7c03466`). Its runs are the quadrant's whole run
-signoff-5, the top's whole run top-signoff-3, flat-6, idle-power-6 and
-latchup-2. Each figure equals the one of the same layout's earlier run
-(signoff-4, top-signoff-2, flat-4 and flat-5, idle-power-4 and
-idle-power-5), listed in `runs/runs.rst`. Older figures and top-signoff-2's
-DRC parts name their run.
+Figures are from release-3 (`runs/release-3.rst`): `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit `8814029`, on the
+quadrant's q-eco-12 and the top's top-p. Its runs are the quadrant's whole
+run signoff-7, the top's whole run top-signoff-4, flat-7, idle-power-7 and
+latchup-3. Older figures name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.055 ns | signoff-5 |
-| Quadrant hold, every corner | 0 ns | +0.031 ns (fast) | signoff-5 |
-| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.066 ns, hold +0.047 ns | top-signoff-3 |
-| Quadrant size | 36,000 cells, 1.5 times allowed | 43,753 logic cells | signoff-5 |
-| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-5, top-signoff-3 |
-| Quadrant starting utilization | 53% | 53.2% | q-place-5, floorplan check of `256e85e` |
-| Sustained throughput | 50% lane occupancy without loss | `lane_occupancy_pct` 50, `lost_timestamps` 0 | signoff-5 (`test=workload`) |
-| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-5, top-signoff-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 96.7% of all, 90% in control logic, on each level | signoff-5, top-signoff-3 |
-| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.845 ns at slow, 0.410 ns at fast (not met); `clk_rd`, `clk_arr`, `clk_ring` 0.072, 0.010, 0.392 ns; the quadrant alone 0.665 ns (sign-off's `clock_skew_ns` figure, which its checks do not bound) | flat-6, signoff-5 |
-| Insertion delay | 5.1 ns | 4.558 ns at slow (flat) | flat-6 |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.173 to 0.283 ns, fast 0.085 to 0.104 ns | flat-6 |
-| Flat timing, both modes | 0 ns | func setup -0.146 ns at slow on `scan_out[7]`; shift hold -0.099 ns (slow) and -0.042 ns (fast) on the ring node's inputs (not met); the rest met | flat-6 |
-| Idle standard-cell power | 15% of full load | 3.91% (5.991 of 153.377 mW, typical corner, final netlists with their parasitics) | idle-power-6 |
-| Flops behind clock gates | 90% | 99.5% (24,910 of 25,047) | idle-power-6 |
-| Static IR drop | 2% quadrant, 1% top | quadrant 0.037%, top 0.076% | signoff-5, top-signoff-3 |
-| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-5, top-signoff-3, top-signoff-2, latchup-2 |
-| Scan chains | 8 per level, every flop | quadrant 8 chains of 742 and 743 flops; top 8 chains of 3,106 to 3,279 flops (25,047); both flushed | release-2's scan flushes on q-eco-6 and top-o |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.037 ns | signoff-7 |
+| Quadrant hold, every corner | 0 ns | +0.025 ns (fast) | signoff-7 |
+| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.044 ns, hold +0.029 ns | top-signoff-4 |
+| Quadrant size | 36,000 cells, 1.5 times allowed | 45,435 logic cells | signoff-7 |
+| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-7, top-signoff-4 |
+| Quadrant starting utilization | 53% | 55.8% (not met: the outline frozen for depth 8 holds the depth-16 FIFOs) | q-place-6, floorplan check of `8814029` |
+| Sustained throughput | no loss at 50% lane occupancy, each lane carrying a timestamp at each `clk_tdc` edge with probability 1/2, independently of the other lanes and edges, with bins uniform within the windows | `lane_occupancy_pct` 50 (655,182 of 1,310,720 lane-edges, 49.99%, printed to a whole percent), `lost_timestamps` 0 | signoff-7, top-signoff-4 (`test=workload`); wl-1 for other seeds |
+| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-7, top-signoff-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all and 90% in control logic, top 96.7% and 95% | signoff-7, top-signoff-4 |
+| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.772 ns at slow (not met), 0.358 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.080, 0.005, 0.396 ns; the quadrant alone 0.664 ns (sign-off's `clock_skew_ns` figure, which its checks do not bound) | flat-7, signoff-7 |
+| Insertion delay | 5.1 ns | 4.562 ns at slow (flat) | flat-7 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.171 to 0.302 ns (`clk_tdc` to `clk_rd` 0.302 ns, not met), fast 0.069 to 0.128 ns | flat-7 |
+| Flat timing, both modes | 0 ns | `func` met (setup +0.037 ns at slow, hold +0.025 ns at fast); `shift` hold -0.009 ns at slow on the ring node's inputs (not met), +0.025 ns at fast | flat-7 |
+| Idle standard-cell power | 15% of full load | not computed on these layouts: the report's gate-level replay in Icarus went unknown on the window port from 355.687 us (open); 3.91% on release 1.0's depth-8 layout | idle-power-7, idle-power-6 |
+| Flops behind clock gates | 90% | 99.5% (27,502 of 27,639) | idle-power-7 |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.079% | signoff-7, top-signoff-4 |
+| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-7, top-signoff-4, top-signoff-2, latchup-3 |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-3's scan flushes on q-eco-12 and top-p |
 
 ## Tools
 
@@ -111,10 +113,10 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from the checkout to GDS, `signoff run` on each, and the project's reports; hours |
+| `make signoff` | every level from the checkout to GDS, `signoff run` on each, the project's reports and the hand-off; ends non-zero when a step fails, cannot run, or misses outside `signoff/pending`; hours. `SIGNOFF_RECORD=--record` has both levels' runs write their figures to `runs/signoff.csv` |
 | `make function` | testbench through `signoff`, both levels |
 | `make quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-final` | the quadrant flow, stage by stage |
-| `make -C flow quadrant-cts QUADRANT_CLOCK_BALANCE=1 BUILD_DIR=DIR` | the quadrant's trial clock tree (q-cts-5), not signed off, in a build folder DIR of its own that holds a copy of `build/flow` (in `build/flow` it would replace the signed-off tree) |
+| `make -C flow quadrant-cts QUADRANT_CLOCK_BALANCE=1 BUILD_DIR=DIR` | the quadrant's trial clock tree, not signed off, in a build folder DIR of its own that holds a copy of `build/flow` (in `build/flow` it would replace the signed-off tree); its recorded runs (q-cts-5 to q-eco-11) are of commit `014f437`, at `LANE_FIFO_DEPTH` 8 |
 | `make quadrant-eco` | timing ECO on the routed quadrant in two rounds (variants `eco1` and `eco`), each against sign-off's parasitics of the database before it; clock buffers over the fanout limit are cloned |
 | `make quadrant-signoff`, `quadrant-eco-parasitics`, `quadrant-views` | the quadrant's whole sign-off run; parasitics of the ECO'd layout, then its LEF and Liberty, one corner a session |
 | `make top-final`, `top-eco`, `top-signoff` | the top flow on the routed quadrant's views (`make quadrant-views`) to GDS, its timing ECO against sign-off's parasitics, and its sign-off run |
@@ -128,10 +130,15 @@ Other targets:
 | `make early` | `signoff run --early` on both levels |
 | `make model` | Murphi models of the bank pipeline and the lane arbitration |
 
-`make signoff` ends with `make handoff`, which collects what chip integration
-receives into `build/handoff/hze_quadrant` and `build/handoff/hze_top`, with
-`manifest.tsv` (size, SHA-256, run folder and commit of every file). It fails
-when an input is missing or a report is older than the netlists it reads.
+`make signoff` keeps each step's log and exit status in
+`build/signoff/steps`, and `scripts/signoff_results.py` judges them into
+`results.tsv`: a level passes with `SIGNOFF PASS` or `OPEN`, a script with
+exit 0, and a script's miss stands only where each failed part matches a
+row of `signoff/pending`. It ends with `make handoff`, which collects what
+chip integration receives into `build/handoff/hze_quadrant` and
+`build/handoff/hze_top`, with `manifest.tsv` (size, SHA-256, run folder and
+commit of every file, and the result of every step). It fails when an input
+is missing or a report is older than the netlists it reads.
 `doc/integration.rst` describes the block as the chip sees it. `build/` holds
 every result and can be a link to a cache folder. Each flow stage reruns only
 when the contents of its inputs change.
@@ -149,37 +156,46 @@ when the contents of its inputs change.
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, timing budgets, model checking, design review |
 | `runs/` | the run table, records of deciding runs and the layout picture |
-| `scripts/`, `tests/` | the project's own checks (floorplan, scan flush, four-state, flat timing and clocks, idle power, the top's LU.c stand-in) and their test cases |
+| `scripts/`, `tests/` | the project's own checks (floorplan, scan flush, four-state, flat timing and clocks, idle power, the top's LU.c stand-in, the results of `make signoff`, the hand-off manifest) and their test cases |
 
 ## Open items
 
-Every open item at release 1.0, each in `signoff/pending` with its figure
+Every open item after release-3, each in `signoff/pending` with its figure
 where it is a target:
 
-- Flat `clk_tdc` skew at slow is 0.845 ns against 0.6 ns (flat-6, as
-  flat-4 and flat-5); the quadrant alone spreads 0.665 ns by sign-off's own
-  figure. What limits it (`runs/release-1.rst`): the tree builder leaves the
-  quadrant's gated subtrees 7 to 11 stages deep, 0.457 ns apart already at
-  the clock-tree stage; the repairs after it (the ECO's clone on the bank
-  history gates, the long-leaf split) add up to 0.3 ns on some branches;
-  and the top's registers lie after the quadrants'. Delay buffers ahead of
-  the early subtrees, tried on the clock-tree database (q-bal-1, q-bal-2),
-  left the spread at 0.42 to 0.47 ns. A rebuilt quadrant tree (q-cts-5,
-  `runs/clock-4.rst`) mends the causes found in signoff-5's tree: long
-  leaves split without a stage, leaves for the sinks on inner tree nets,
-  fanout copies made at the tree stage, the buffers under each clock gate
-  beside it, and delay cells ahead of the early leaves sized against the
-  timer. It spread 0.155 ns at the clock-tree stage, but 0.517 ns routed
-  (q-route-5), since long clock wires came out up to 0.34 ns off the
-  placement estimate. It missed setup by 0.918 ns on the descriptor table's
-  register read port. Trims of its delay cells against the extracted wires
-  reached 0.457 ns at best (q-trim-4). It is not taken into the flow; it
+- Flat `clk_tdc` skew at slow is 0.772 ns against 0.6 ns (flat-7); the
+  quadrant alone spreads 0.664 ns by sign-off's own figure. What limits it
+  (`runs/release-1.rst`): the tree builder leaves the quadrant's gated
+  subtrees 7 to 11 stages deep, the repairs after it (the ECO's clone on
+  the bank history gates, the long-leaf split) add up to 0.3 ns on some
+  branches, and the top's registers lie after the quadrants'. Delay buffers
+  ahead of the early subtrees (q-bal-1, q-bal-2) left the spread at 0.42 to
+  0.47 ns at the clock-tree stage. A rebuilt quadrant tree (q-cts-5,
+  `runs/clock-4.rst`, at `LANE_FIFO_DEPTH` 8) spread 0.155 ns at the
+  clock-tree stage but 0.517 ns routed, since long clock wires came out up
+  to 0.34 ns off the placement estimate, and missed setup by 0.918 ns. It
   stays behind `QUADRANT_CLOCK_BALANCE=1`, off by default.
-- Flat timing (flat-6): `func` setup -0.146 ns at slow on `scan_out[7]`,
-  and `shift` hold -0.099 ns (slow) and -0.042 ns (fast) on the ring node's
-  input ports. Both are port budgets: flat, they count from the mean clock
-  arrival of all registers, the quadrants' included, about 0.27 ns earlier
-  than in the top's own sign-off run, where the same paths meet.
+- The `clk_tdc` to `clk_rd` crossing skew at slow is 0.302 ns against
+  0.3 ns (flat-7), new with this layout; the other directions are within
+  0.3 ns at both corners. No attempt has been made on it yet.
+- Flat timing (flat-7): `shift` hold -0.009 ns at slow on the ring node's
+  input ports. It is a port budget: flat, it counts from the mean clock
+  arrival of all registers, the quadrants' included, earlier at slow than
+  in the top's own sign-off run, where the same paths meet. `func` now
+  meets at both corners.
+- The idle-power report (idle-power-7) could not compute on release-3's
+  final netlists. Its gate-level replay of the workload run in Icarus left
+  the window port's outputs unknown from 355.687 us on, 4 samples differing
+  from the RTL and 59,005 of 106,305 unknown, so it read no power, and
+  `make signoff` failed that step. The same netlists pass the workload in
+  signoff's own gate-level simulation from four starts (two-state
+  Verilator). The replay took 111 minutes for the 798 us run. The cause is
+  not found yet.
+- The quadrant's starting utilization is 55.8% against 53% (q-place-6). The
+  outline was sized for 53.2% at `LANE_FIFO_DEPTH` 8 and stayed frozen
+  when the depth became the planned 16. The floorplan check reports the
+  miss as listed in `signoff/pending` (`starting_utilization`), and fails
+  on any other.
 - The top's DRC (`hze_top:drc`, a `tool:` row). Part 4 of the kit's extra
   DRC rules (LU.c and LU.c1, one thread, flat) timed out after 360 min in
   top-signoff-2 at `patience = 2`. It had not ended after 2 h 19 min in
@@ -191,7 +207,7 @@ where it is a target:
   in their own runs, and the top's DRC reads them as black boxes. The
   stand-in `make latchup-top` runs the kit's own LU.c and LU.c1 text on the
   top's own cells, which are what part 4 reads: 21 windows of 400 um, each
-  read with 20 um on either side, 0 markers (latchup-1, latchup-2). Its
+  read with 20 um on either side, 0 markers (latchup-1 to latchup-3). Its
   weakness: the deck selects ties, gates and contacts polygon by polygon,
   so a window judges differently from the whole die wherever what decides
   a marker lies more than 20 um beyond the window's core.
@@ -219,5 +235,14 @@ where it is a target:
   `flow/hze_quadrant/clock_post_balanced.tcl` repeats the bank-pin and
   repair parts of `clock_post.tcl`, and `split_loads` and `hang_loads` in
   `flow/lib/balance.tcl` have the shape of the three repairs above; they
-  stay apart so that release 1.0's stage keys hold, until the trial tree is
-  taken into the flow or dropped.
+  stay apart so that the signed-off layouts' stage keys hold, until the
+  trial tree is taken into the flow or dropped. The ECO's sizing step for
+  slew and load reads the violators from the text of the timer's
+  `report_check_types` report.
+- Known weaknesses of the checks and the bench: the results of `make
+  signoff` excuse flat timing's "hold slack" part whatever mode it falls
+  in, since the script's verdict line does not name the mode. The bench
+  does not check `ring_out_data` at 0 during `rst_ring_n`. It asserts both
+  resets 150 ns after its clocks start, a case that the integration notes'
+  400 ns rule leaves out, and no run starts exactly at that rule. The
+  workload's occupancy figure is rounded to a whole percent.
