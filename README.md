@@ -29,7 +29,7 @@ were laid out again from synthesis. The figures come from release-3: one
 `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
 `8814029`, whose layouts and sign-off runs are described in
 `runs/release-3.rst`. Later commits changed only the results script, the
-pending list, the documents and the records, and no layout. After it,
+pending list, the documents and the records, and no layout. After release-3,
 `signoff run --release` gave `SIGNOFF PASS` on each level from the same
 checkout (release-q-3, release-t-4).
 
