@@ -49,7 +49,7 @@ def failed_parts(log):
     return parts
 
 
-def judge(name, status, listed, level_run, keys, log):
+def judge(status, listed, level_run, keys, log):
     """(result, detail) of one step. Only pass, open and listed may stand."""
     if status is None:
         return "not run", "no exit status"
@@ -101,7 +101,7 @@ def main():
         if any(len(rule) != 2 for rule in listed):
             parser.error(f"--step {entry}: each rule is KEY=PATTERN")
         status = exit_status(folder, name)
-        result, detail = judge(name, status, listed, run or None, keys, folder / f"{name}.log")
+        result, detail = judge(status, listed, run or None, keys, folder / f"{name}.log")
         rows.append((name, result, detail))
 
     out = pathlib.Path(args.out)

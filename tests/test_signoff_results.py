@@ -13,6 +13,7 @@ PENDING = ("flat_timing              shift hold -0.009 ns at slow\n"
            "insertion_delay          clk_tdc skew 0.772 ns at slow\n"
            "hze_top:drc              tool: part 4 does not end\n")
 CLOCKS = "crossing-skew:insertion_delay=^clk_tdc skew$;crossing_skew=crossing skew$"
+FLAT = "flat-timing:flat_timing=^hold slack$"
 
 
 class Results(unittest.TestCase):
@@ -51,7 +52,7 @@ class Results(unittest.TestCase):
         self.status("flat-timing", 1, "  flat timing: FAIL (hold slack)\nflat timing hze_top: FAIL\n")
         self.status("crossing-skew", 1, "  clock report: FAIL (clk_tdc skew)\n  clock report: PASS\n")
         run = self.level("hze_quadrant", "OPEN")
-        result, rows = self.run_steps(f"quadrant-signoff={run}", "four-state", "flat-timing:flat_timing=^hold slack$",
+        result, rows = self.run_steps(f"quadrant-signoff={run}", "four-state", FLAT,
                                       CLOCKS)
         self.assertEqual(result.returncode, 0, result.stdout)
         self.assertEqual(rows, {"quadrant-signoff": "open", "four-state": "pass", "flat-timing": "listed",
@@ -66,21 +67,21 @@ class Results(unittest.TestCase):
 
     def test_miss_with_no_named_part_fails(self):
         self.status("flat-timing", 1, "flat timing hze_top: FAIL\n")
-        result, rows = self.run_steps("flat-timing:flat_timing=^hold slack$")
+        result, rows = self.run_steps(FLAT)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(rows, {"flat-timing": "fail"})
 
     def test_miss_outside_pending_fails(self):
         self.status("idle-power", 1)
         self.status("flat-timing", 1, "  flat timing: FAIL (setup slack)\n")
-        result, rows = self.run_steps("idle-power", "flat-timing:flat_timing=^hold slack$")
+        result, rows = self.run_steps("idle-power", FLAT)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(rows, {"idle-power": "fail", "flat-timing": "fail"})
         self.assertIn("make signoff: FAIL (idle-power, flat-timing)", result.stdout)
 
     def test_script_that_could_not_judge_fails(self):
         self.status("flat-timing", 2, "  flat timing: FAIL (hold slack)\n")
-        result, rows = self.run_steps("flat-timing:flat_timing=^hold slack$")
+        result, rows = self.run_steps(FLAT)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(rows, {"flat-timing": "fail"})
 
