@@ -2,6 +2,7 @@
 """Flat timing and the clock report of a hierarchy, one sta session for each mode and corner."""
 import argparse
 import os
+import re
 import pathlib
 import subprocess
 import sys
@@ -18,6 +19,8 @@ CORNERS = {
     "fast": [PLATFORM_LIB / "sg13g2_stdcell_fast_1p32V_m40C.lib", SRAM_LIB / f"{SRAM}_fast_1p32V_m55C.lib"],
 }
 VERDICTS = {"timing": "flat timing", "clocks": "clock report"}
+# a session's verdict line with the parts that failed, as scripts/flat_timing.tcl and scripts/clock_report.tcl print it
+FAILED = re.compile(r"^(?:flat timing|clock report): FAIL \((.+)\)$")
 
 
 def parse():
@@ -48,7 +51,7 @@ def run_session(args, mode, corner, checks, out):
     files = CORNERS[corner] + netlists + [spef for _, spef in spefs] + [sdc]
     missing = [str(f) for f in files if not f.is_file()]
     if missing:
-        return [f"missing file {name}" for name in missing], {check: False for check in checks}, False
+        return [f"missing file {name}" for name in missing], {check: False for check in checks}, False, []
 
     prefix = out.resolve() / f"{mode}_{corner}"
     pathlib.Path(f"{prefix}.timing.rpt").unlink(missing_ok=True)
@@ -80,7 +83,16 @@ def run_session(args, mode, corner, checks, out):
     judged = all(f"{VERDICTS[check]}: PASS" in lines or
                  any(line.startswith(f"{VERDICTS[check]}: FAIL") for line in lines) for check in checks)
     complete = not unread and judged and "parasitics: 0 loaded nets not annotated" in lines
-    return report, passed, complete
+    # Each failed part, named with the session's mode and corner. A check
+    # that failed without naming a part gets one that no pending row holds.
+    parts = []
+    for check in checks:
+        named = [part.strip() for line in lines if line.startswith(f"{VERDICTS[check]}: FAIL")
+                 for found in [FAILED.match(line)] if found for part in found.group(1).split(",")]
+        if not passed[check] and not named:
+            named = [f"{VERDICTS[check]} miss with no part named"]
+        parts += [f"{mode} {corner} {part}" for part in named]
+    return report, passed, complete, parts
 
 
 def main():
@@ -90,10 +102,12 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     results = {check: True for check in checks}
     incomplete = []
+    failed = []
     for mode in args.modes:
         for corner in args.corners:
             start = time.monotonic()
-            report, passed, complete = run_session(args, mode, corner, checks, out)
+            report, passed, complete, parts = run_session(args, mode, corner, checks, out)
+            failed += parts
             print(f"== {args.design} {mode} {corner} ({time.monotonic() - start:.0f} s)")
             for line in report:
                 print(f"  {line}")
@@ -101,6 +115,10 @@ def main():
                 results[check] &= passed[check]
             if not complete:
                 incomplete.append(f"{mode} {corner}")
+    # One line for each failed part, as MODE CORNER PART, for make signoff's
+    # results to match against the rows of signoff/pending.
+    for part in failed:
+        print(f"failed part: {part}")
     for check in checks:
         print(f"{VERDICTS[check]} {args.design}: {'PASS' if results[check] else 'FAIL'}")
 

@@ -6,8 +6,8 @@ import pathlib
 import re
 import sys
 
-# a script's verdict line with the parts that failed, as scripts/flat_sta.py prints them
-FAILED_PARTS = re.compile(r"^\s*(?:flat timing|clock report): FAIL \((.+)\)$")
+# one failed part of a script, as MODE CORNER PART, as scripts/flat_sta.py prints it
+FAILED_PART = re.compile(r"^failed part: (\S+ \S+ \S.*)$")
 
 
 def pending_keys(path):
@@ -36,16 +36,16 @@ def verdict(run):
 
 
 def failed_parts(log):
-    """Every part that a script's verdict lines name as failed, or None without a log."""
+    """Every part that a script's log names as failed, each with its mode and corner, or None without a log."""
     try:
         lines = pathlib.Path(log).read_text().splitlines()
     except OSError:
         return None
     parts = set()
     for line in lines:
-        found = FAILED_PARTS.match(line)
+        found = FAILED_PART.match(line)
         if found:
-            parts.update(part.strip() for part in found.group(1).split(","))
+            parts.add(found.group(1).strip())
     return parts
 
 

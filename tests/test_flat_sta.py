@@ -41,8 +41,8 @@ class FlatSta(unittest.TestCase):
         result = run(self.out, block_spef=CASES / "skew_block_late.spef")
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("clock report skew_top: FAIL", result.stdout)
-        self.assertIn("clk_tdc skew", result.stdout)
-        self.assertIn("clk_tdc to clk_rd crossing skew", result.stdout)
+        self.assertIn("failed part: func slow clk_tdc skew\n", result.stdout)
+        self.assertIn("failed part: func slow clk_tdc to clk_rd crossing skew\n", result.stdout)
 
     def test_sdc_error_fails(self):
         result = run(self.out, sdc=CASES / "skew_top_missing_port.sdc")

@@ -12,8 +12,8 @@ SCRIPT = ROOT / "scripts" / "signoff_results.py"
 PENDING = ("flat_timing              shift hold -0.009 ns at slow\n"
            "insertion_delay          clk_tdc skew 0.772 ns at slow\n"
            "hze_top:drc              tool: part 4 does not end\n")
-CLOCKS = "crossing-skew:insertion_delay=^clk_tdc skew$;crossing_skew=crossing skew$"
-FLAT = "flat-timing:flat_timing=^hold slack$"
+CLOCKS = "crossing-skew:insertion_delay=^func slow clk_tdc skew$;crossing_skew=^func slow clk_tdc to clk_rd crossing skew$"
+FLAT = "flat-timing:flat_timing=^shift slow hold slack$"
 
 
 class Results(unittest.TestCase):
@@ -49,8 +49,8 @@ class Results(unittest.TestCase):
     def test_passed_open_and_listed_steps_pass(self):
         self.status("quadrant-signoff", 0)
         self.status("four-state", 0)
-        self.status("flat-timing", 1, "  flat timing: FAIL (hold slack)\nflat timing hze_top: FAIL\n")
-        self.status("crossing-skew", 1, "  clock report: FAIL (clk_tdc skew)\n  clock report: PASS\n")
+        self.status("flat-timing", 1, "failed part: shift slow hold slack\nflat timing hze_top: FAIL\n")
+        self.status("crossing-skew", 1, "failed part: func slow clk_tdc skew\nclock report hze_top: FAIL\n")
         run = self.level("hze_quadrant", "OPEN")
         result, rows = self.run_steps(f"quadrant-signoff={run}", "four-state", FLAT,
                                       CLOCKS)
@@ -59,11 +59,30 @@ class Results(unittest.TestCase):
                                 "crossing-skew": "listed"})
 
     def test_failed_part_without_a_row_fails(self):
-        self.status("crossing-skew", 1, "  clock report: FAIL (clk_tdc skew, clk_tdc to clk_rd crossing skew)\n")
+        self.status("crossing-skew", 1, "failed part: func slow clk_tdc skew\n"
+                                        "failed part: func slow clk_tdc to clk_rd crossing skew\n")
         result, rows = self.run_steps(CLOCKS)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(rows, {"crossing-skew": "fail"})
-        self.assertIn("'clk_tdc to clk_rd crossing skew' is not listed in signoff/pending", result.stdout)
+        self.assertIn("'func slow clk_tdc to clk_rd crossing skew' is not listed in signoff/pending", result.stdout)
+
+    def test_listed_part_in_another_mode_or_corner_fails(self):
+        for part in ("func slow hold slack", "shift fast hold slack"):
+            with self.subTest(part=part):
+                self.status("flat-timing", 1, f"failed part: shift slow hold slack\nfailed part: {part}\n")
+                result, rows = self.run_steps(FLAT)
+                self.assertEqual(result.returncode, 1, result.stdout)
+                self.assertEqual(rows, {"flat-timing": "fail"})
+                self.assertIn(f"'{part}' is not listed in signoff/pending", result.stdout)
+        self.status("crossing-skew", 1, "failed part: func fast clk_tdc skew\n")
+        result, rows = self.run_steps(CLOCKS)
+        self.assertEqual(rows, {"crossing-skew": "fail"})
+
+    def test_verdict_line_alone_names_no_part(self):
+        self.status("flat-timing", 1, "  flat timing: FAIL (hold slack)\nflat timing hze_top: FAIL\n")
+        result, rows = self.run_steps(FLAT)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(rows, {"flat-timing": "fail"})
 
     def test_miss_with_no_named_part_fails(self):
         self.status("flat-timing", 1, "flat timing hze_top: FAIL\n")
@@ -73,14 +92,14 @@ class Results(unittest.TestCase):
 
     def test_miss_outside_pending_fails(self):
         self.status("idle-power", 1)
-        self.status("flat-timing", 1, "  flat timing: FAIL (setup slack)\n")
+        self.status("flat-timing", 1, "failed part: func slow setup slack\n")
         result, rows = self.run_steps("idle-power", FLAT)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(rows, {"idle-power": "fail", "flat-timing": "fail"})
         self.assertIn("make signoff: FAIL (idle-power, flat-timing)", result.stdout)
 
     def test_script_that_could_not_judge_fails(self):
-        self.status("flat-timing", 2, "  flat timing: FAIL (hold slack)\n")
+        self.status("flat-timing", 2, "failed part: shift slow hold slack\n")
         result, rows = self.run_steps(FLAT)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(rows, {"flat-timing": "fail"})

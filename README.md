@@ -133,8 +133,9 @@ Other targets:
 `make signoff` keeps each step's log and exit status in
 `build/signoff/steps`, and `scripts/signoff_results.py` judges them into
 `results.tsv`: a level passes with `SIGNOFF PASS` or `OPEN`, a script with
-exit 0, and a script's miss stands only where each failed part matches a
-row of `signoff/pending`. It ends with `make handoff`, which collects what
+exit 0, and a script's miss stands only where each failed part, named with
+its mode and corner (`shift slow hold slack`), matches a row of
+`signoff/pending`. It ends with `make handoff`, which collects what
 chip integration receives into `build/handoff/hze_quadrant` and
 `build/handoff/hze_top`, with `manifest.tsv` (size, SHA-256, run folder and
 commit of every file, and the result of every step). It fails when an input
@@ -239,9 +240,7 @@ where it is a target:
   trial tree is taken into the flow or dropped. The ECO's sizing step for
   slew and load reads the violators from the text of the timer's
   `report_check_types` report.
-- Known weaknesses of the checks and the bench: the results of `make
-  signoff` excuse flat timing's "hold slack" part whatever mode it falls
-  in, since the script's verdict line does not name the mode. The bench
+- Known weaknesses of the checks and the bench: the bench
   does not check `ring_out_data` at 0 during `rst_ring_n`. It asserts both
   resets 150 ns after its clocks start, a case that the integration notes'
   400 ns rule leaves out, and no run starts exactly at that rule. The
