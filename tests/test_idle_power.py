@@ -1,5 +1,6 @@
 """The idle-power report counts gated flops exactly and fails on a bad or pre-tree netlist, an idle window with
-open gates or a stimulus whose div_sync pulse never loads the phase counter."""
+open gates or a stimulus whose div_sync pulse never loads the phase counter, and its replay's cell models keep a flop
+behind a deeper zero-delay clock path from racing its driver."""
 import importlib.util
 import pathlib
 import subprocess
@@ -114,6 +115,32 @@ class PhaseLoad(unittest.TestCase):
     def test_no_pulse_fails(self):
         with self.assertRaisesRegex(idle_power.ReportError, "no div_sync pulse in an rst_n assertion loads"):
             self.load(None)
+
+
+class ReplayModels(unittest.TestCase):
+    """The replay's models keep a flop whose clock passes more zero-delay buffers than its driver's from taking the
+    value that the driver took at the same edge; the kit's models as they are let it."""
+
+    def edge(self, models):
+        with tempfile.TemporaryDirectory() as folder:
+            image = pathlib.Path(folder) / "race.vvp"
+            sources = [CASES / "replay_race_tb.v", CASES / "replay_race.v"] + list(models)
+            compiled = subprocess.run(["iverilog", "-g2012", "-gno-specify", "-s", "replay_race_tb", "-o", str(image)]
+                                      + [str(source) for source in sources], capture_output=True, text=True)
+            self.assertEqual(compiled.returncode, 0, compiled.stderr[-2000:])
+            run = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True)
+        lines = [line for line in run.stdout.splitlines() if line.startswith("EDGE ")]
+        self.assertEqual(len(lines), 1, run.stdout)
+        return lines[0]
+
+    def test_kit_models_race(self):
+        self.assertEqual(self.edge(idle_power.CELL_MODELS), "EDGE q_early 1 q_late 1")
+
+    def test_replay_models_do_not_race(self):
+        with tempfile.TemporaryDirectory() as folder:
+            models = idle_power.replay_models(pathlib.Path(folder))
+            self.assertEqual(self.edge(models), "EDGE q_early 1 q_late 0")
+            self.assertIn("its 16 flop and latch primitives", models[0].read_text().splitlines()[0])
 
 
 if __name__ == "__main__":
