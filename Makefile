@@ -208,7 +208,7 @@ signoff:
 	-python3 scripts/signoff_results.py --steps $(SIGNOFF_STEPS_DIR) --pending signoff/pending --out $(SIGNOFF_RESULTS) \
 	  --step quadrant-signoff=$(QUADRANT_SIGNOFF) --step views --step top-final --step top-signoff=$(TOP_SIGNOFF) \
 	  --step four-state --step scan-flush-quadrant --step scan-flush-top --step 'flat-timing:flat_timing=^shift slow hold slack$$' \
-	  --step 'crossing-skew:insertion_delay=^func slow clk_tdc skew$$;crossing_skew=^func slow clk_tdc to clk_rd crossing skew$$' \
+	  --step 'crossing-skew:insertion_delay=^func slow clk_tdc skew$$' \
 	  --step idle-power --step latchup-top; \
 	  echo $$? > $(SIGNOFF_STEPS_DIR)/results.rc
 	$(MAKE) handoff

@@ -44,11 +44,12 @@ TOP_PLACE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, \
 TOP_CTS_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, cells.tcl clock.tcl post_cts.tcl),$(TOP_PLACE_KEY))
 TOP_ROUTE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, antenna.tcl post_grt.tcl setup.tcl),$(TOP_CTS_KEY))
 TOP_FINAL_KEY := $(call top_key,$(wildcard $(QUADRANT_GDS)),$(TOP_ROUTE_KEY))
-# The ECO repairs against sign-off's parasitics of the final database, as the
-# quadrant's does; the SPEF's *DATE line is left out of its key.
+# The ECO moves the clk_rd gate's clock (eco_clock.tcl), then repairs against
+# sign-off's parasitics of the final database, as the quadrant's does; the
+# SPEF's *DATE line is left out of its key.
 TOP_ECO_SPEF_DIR ?= $(TOP_PROJECT_DIR)/build/signoff/hze_top.base/parasitics
 TOP_ECO_SPEF_SUM = $(shell for f in $(sort $(wildcard $(TOP_ECO_SPEF_DIR)/*.spef)); do grep -v '^\*DATE' $$f; done | sha256sum | cut -c1-16)
-TOP_ECO_KEY = $(call top_key,$(TOP_PROJECT_DIR)/flow/lib/eco.tcl,$(TOP_FINAL_KEY) $(TOP_ECO_SPEF_SUM))
+TOP_ECO_KEY = $(call top_key,$(TOP_DIR)/eco_clock.tcl $(TOP_PROJECT_DIR)/flow/lib/eco.tcl,$(TOP_FINAL_KEY) $(TOP_ECO_SPEF_SUM))
 
 # ORFS steps of each stage
 VIEWS = for corner in slow fast; do \
@@ -64,6 +65,7 @@ TOP_FINAL = $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds
 TOP_ECO_RESULTS := $(TOP_BUILD_DIR)/results/ihp-sg13g2/hze_top/eco
 TOP_ECO = rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
   cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/ && \
+  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock && \
   $(TOP_ORFS) FLOW_VARIANT=eco ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) run RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/lib/eco.tcl \
     RUN_LOG_NAME_STEM=6_eco && \
   test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
