@@ -945,11 +945,20 @@ def simulate(netlists, top, out, full_cycles, cpus):
 
 
 def split_vcd(vcd, windows, out):
-    """Cuts one VCD into a file for each window, each starting at time 0 with all values."""
+    """Cuts one VCD into a file for each window, each starting at time 0 with all values.
+
+    Only nets and registers are kept. The SRAM models' parameters and real
+    variables go: the timer's VCD reader stops on a real value
+    ("Error: stoll"), and power reads only the pins' activity."""
     scale = None
     header = []
+    dropped = set()
     with open(vcd) as source:
         for line in source:
+            fields = line.split()
+            if fields[:1] == ["$var"] and fields[1] not in ("wire", "reg"):
+                dropped.add(fields[3])
+                continue
             header.append(line)
             if line.startswith("$enddefinitions"):
                 break
@@ -985,6 +994,10 @@ def split_vcd(vcd, windows, out):
                 continue
             if active is None:
                 continue
+            if dropped and line[:1] in "bBrR01xzXZ":
+                code = line.split()[-1] if line[:1] in "bBrR" else line[1:].strip()
+                if code in dropped:
+                    continue
             if line.startswith("$dumpon") or line.startswith("$dumpvars"):
                 outputs[active].write("$dumpvars\n")
                 continue
@@ -1005,19 +1018,14 @@ def power_script(args, vcd):
         lines.append(f"read_verilog {netlist}")
     lines.append(f"link_design {args.top}")
     lines.append(f"read_sdc {args.sdc}")
+    # The routed levels keep slashes in their flat names, and their SPEF
+    # names its own divider, which the timer's reader takes from the file.
     for spef in args.spef:
         instance, _, path = spef.rpartition("=")
-        # The routed levels keep slashes in their flat names and write their
-        # SPEF with another divider, which the timer must use while reading.
-        divider = spef_divider(path)
-        if divider != "/":
-            lines.append(f"sta::set_path_divider {{{divider}}}")
         if instance:
             lines.append(f"read_spef -path {{{instance}}} {path}")
         else:
             lines.append(f"read_spef {path}")
-        if divider != "/":
-            lines.append("sta::set_path_divider /")
     lines.append(f"read_vcd -scope {args.scope} {vcd}")
     lines.append("report_activity_annotation")
     lines.append("puts \"POWER TOTAL\"")
@@ -1029,16 +1037,6 @@ def power_script(args, vcd):
     lines.append("puts \"POWER MACROS [llength $macros]\"")
     lines.append("if {[llength $macros]} { report_power -instances $macros -digits 6 }")
     return "\n".join(lines) + "\n"
-
-
-def spef_divider(path):
-    with open(path) as handle:
-        for number, line in enumerate(handle):
-            if line.startswith("*DIVIDER"):
-                return line.split()[1]
-            if number > 50:
-                break
-    return "/"
 
 
 def watts(text):

@@ -1,6 +1,6 @@
 """The idle-power report counts gated flops exactly and fails on a bad or pre-tree netlist, an idle window with
-open gates or a stimulus whose div_sync pulse never loads the phase counter, and its replay's cell models keep a flop
-behind a deeper zero-delay clock path from racing its driver."""
+open gates or a stimulus whose div_sync pulse never loads the phase counter; its replay's cell models keep a flop behind
+a deeper zero-delay clock path from racing its driver, and its activity windows keep nets and registers only."""
 import importlib.util
 import pathlib
 import subprocess
@@ -141,6 +141,28 @@ class ReplayModels(unittest.TestCase):
             models = idle_power.replay_models(pathlib.Path(folder))
             self.assertEqual(self.edge(models), "EDGE q_early 1 q_late 0")
             self.assertIn("its 16 flop and latch primitives", models[0].read_text().splitlines()[0])
+
+
+class SplitVcd(unittest.TestCase):
+    """The windows keep nets and registers only: the timer's VCD reader stops on a real value."""
+
+    def test_parameters_and_reals_are_left_out(self):
+        with tempfile.TemporaryDirectory() as folder:
+            folder = pathlib.Path(folder)
+            (folder / "gate.vcd").write_text(
+                "$timescale\n\t1ps\n$end\n$scope module t $end\n$var wire 1 ! a $end\n"
+                "$var parameter 32 \" P $end\n$var real 1 # r $end\n$var reg 2 $ q [1:0] $end\n$upscope $end\n"
+                "$enddefinitions $end\n#0\n$dumpvars\n0!\nb101 \"\nr0 #\nb01 $\n$end\n#1000\n1!\nr1.5 #\n"
+                "b10 $\n#3000\n0!\n")
+            files = idle_power.split_vcd(folder / "gate.vcd", {"full": (0.0, 2.0)}, folder)
+            text = files["full"].read_text()
+        self.assertNotIn("parameter", text)
+        self.assertNotIn("real", text)
+        self.assertNotIn("\nr", text)
+        self.assertNotIn("b101", text)
+        self.assertIn("$var wire 1 ! a $end", text)
+        self.assertIn("$var reg 2 $ q [1:0] $end", text)
+        self.assertIn("\n1!\nb10 $\n", text)
 
 
 if __name__ == "__main__":
