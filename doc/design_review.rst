@@ -200,7 +200,7 @@ is still open.
        structure). Quadrant tree at 300 um with long leaves split, top trunk
        of strong buffers 1,400 um apart on Metal4 and Metal5, a buffer after
        the test clock mux and after each root gate.
-     - flat-7 (release-3, ``LANE_FIFO_DEPTH`` 16): insertion 4.562 ns at
+     - flat-8 (release-4, ``LANE_FIFO_DEPTH`` 16): insertion 4.562 ns at
        slow, fixed; ``clk_tdc`` skew 0.772 ns at slow (0.358 ns at fast) is
        open, nearly all inside the quadrant's tree (0.664 ns by the
        quadrant's own sign-off figure); a rebuilt quadrant tree
@@ -213,14 +213,15 @@ is still open.
        skew 2.103 ns).
      - serious
      - Taps behind the root gates and at the hub, as long as the paths they
-       stand in for. The clk_rd gate is tapped four stages early (six until
-       flat-3, five in flat-l), every unit clock gate and the clk_arr gate
-       three; trunk and H-tree at three times the minimum spacing.
-     - flat-4: every crossing direction within 0.3 ns at both corners
-       (slow 0.173 to 0.283 ns, fast 0.085 to 0.104 ns); flat-7, on the
-       depth-16 layouts: ``clk_tdc`` to ``clk_rd`` 0.302 ns at slow, open
-       again (``crossing_skew`` in ``signoff/pending``), the rest within
-       0.3 ns
+       stand in for. The clk_rd gate is tapped five stages early: four at
+       the tree stage and one more by the top's clock ECO (six until
+       flat-3, five in flat-l, four in flat-7); every unit clock gate and
+       the clk_arr gate three; trunk and H-tree at three times the minimum
+       spacing.
+     - flat-8 (release-4): every crossing direction within 0.3 ns at both
+       corners, slow 0.169 to 0.198 ns, fast 0.070 to 0.125 ns; flat-7,
+       before the clock ECO, had ``clk_tdc`` to ``clk_rd`` at 0.302 ns at
+       slow
    * - C3
      - In ``shift`` the ring node shifted about 2.5 ns ahead of the rest
        (shift hold -0.761 ns, port skew 2.56 ns).
@@ -228,7 +229,7 @@ is still open.
      - A chain on the ring mux's ``scan_clk`` input as long as the trunk and
        the hub tap, two stages longer since top-h; ``scan_en`` stays timed.
      - top-signoff-1: shift hold met at every corner, fixed at the top;
-       flat-7 shift: hold -0.009 ns (slow) on the ring node's input ports,
+       flat-8 shift: hold -0.010 ns (slow) on the ring node's input ports,
        whose budget flat counts from an earlier mean arrival, open
    * - C4
      - 104 slew, 34 load and 2 fanout misses at the top, at antenna cells

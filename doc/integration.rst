@@ -11,11 +11,12 @@ results and scan outputs on the east edge. It has one supply, ``VDD`` and
 ``VSS``, on TopMetal2.
 
 Figures below name the run that made them, as listed in *Runs*. Layout
-figures are from release-3 (the top's top-p and the quadrant's q-eco-12,
-signed off in top-signoff-4 and signoff-7) where no other run is named.
+figures are from release-4 (the top's top-p2 and the quadrant's q-eco-12,
+signed off in top-signoff-6 and signoff-9) where no other run is named.
 Pin positions were read from top-e; the top's pin and floorplan scripts
-have not changed since. Both levels give ``SIGNOFF PASS`` in release-3. The
-open items, the requirements not yet met among them, are listed at the end.
+have not changed since. Both levels give ``SIGNOFF PASS`` in release-4, but
+the design is not signed off: the open items, the requirements not yet met
+among them, are listed at the end.
 
 Pins
 ----
@@ -150,7 +151,7 @@ Clocks
 Every register of both levels sits within one insertion window from the
 ``clk_tdc`` pin, under the specification's 5.1 ns. The neighbours that share
 the clock root must balance their own port registers to the same arrival.
-The crossing-skew report on release-3's layouts (flat-7, functional mode)
+The crossing-skew report on release-4's layouts (flat-8, functional mode)
 gives these arrivals from the block's clock pins, earliest to latest, in
 ns:
 
@@ -167,21 +168,20 @@ ns:
      - 1.610 to 2.139
    * - ``clk_rd``
      - 68
-     - 4.048 to 4.555
-     - 1.852 to 2.087
+     - 3.959 to 4.457
+     - 1.814 to 2.044
    * - ``clk_arr``
      - 35
-     - 4.007 to 4.435
-     - 1.825 to 2.022
+     - 4.011 to 4.440
+     - 1.826 to 2.023
    * - ``clk_ring``
      - 173
      - 0.746 to 1.221
      - 0.315 to 0.524
 
 The skew between ``clk_tdc`` and each divided clock at their crossing
-registers is at most 0.128 ns at the fast corner. At the slow corner it is
-0.302 ns from ``clk_tdc`` to ``clk_rd``, against the specification's 0.3 ns,
-and at most 0.297 ns in the other directions. The ``clk_tdc`` skew over all
+registers is at most 0.198 ns at the slow corner and 0.125 ns at the fast
+corner, within the specification's 0.3 ns. The ``clk_tdc`` skew over all
 its registers is 0.772 ns at the slow corner against 0.6 ns, since each
 quadrant's own registers spread over 0.72 ns; at the fast corner it is
 0.358 ns. ``hze_top_clock_insertion.rpt`` of the hand-off gives the same
@@ -242,8 +242,8 @@ roots select ``scan_clk``, and every clock gate is held open, the divided
 clocks' and the root gates included. Every flop then shifts on ``scan_clk`` at
 25 MHz, with ``scan_en`` high. The block has 8 chains. Chain ``k`` runs from
 ``scan_in[k]`` through chain ``k`` of each quadrant, west to east, and then
-through the top's own flops to ``scan_out[k]``. The scan flush of top-p's final netlist (with
-q-eco-12's quadrants, in release-3) shifts cleanly through all of them:
+through the top's own flops to ``scan_out[k]``. The scan flush of top-p2's final netlist (with
+q-eco-12's quadrants, in release-4) shifts cleanly through all of them:
 
 .. list-table::
    :header-rows: 1
@@ -298,35 +298,34 @@ its budget for the die.
    * - static IR drop, quadrant
      - 2%
      - 0.039%
-     - signoff-7
+     - signoff-9
    * - static IR drop, top
      - 1%
-     - 0.079%
-     - top-signoff-4
+     - 0.080%
+     - top-signoff-6
    * - standard-cell power at full load (typical corner)
      -
-     - 153.377 mW on release 1.0's layout; not computed on release-3's
-     - idle-power-4, idle-power-7
+     - 178.025 mW
+     - idle-power-9
    * - standard-cell power between frames
      - 15% of full load
-     - 5.991 mW, 3.91% on release 1.0's layout; not computed on
-       release-3's
-     - idle-power-4, idle-power-7
+     - 6.296 mW, 3.54%
+     - idle-power-9
    * - flops behind a clock gate
      - 90%
      - 99.5% (27,502 of 27,639)
-     - idle-power-7
+     - idle-power-9
 
-The power figures are release 1.0's, of its depth-8 layout. On release-3's
-netlists the report's gate-level replay left the window port unknown, and
-it read no power (Open items). idle-power-4 reads the final netlists of both
-levels, clock trees included,
-with their typical-corner parasitics. Full load is a window of 1,024
-``clk_tdc`` cycles inside the coarse pass of the testbench's sustained
-workload (50% lane occupancy), and idle the laser-off interval that follows
-the frame's last result word, with the testbench's status and counter reads
-on the ring. The SRAMs are not counted in either figure (65.6 mW at full
-load), and their models are typical-only.
+idle-power-9 reads the final netlists of both levels, clock trees included,
+with their typical-corner parasitics, and replays into them the port
+stimulus of the testbench's workload run, whose outputs it compares with the
+RTL's (all 106,305 samples equal). Full load is a window of 1,024
+``clk_tdc`` cycles inside the coarse pass of that workload (each lane
+carrying a timestamp at each edge with probability 1/2), and idle the
+laser-off interval that follows the frame's last result word, with the
+testbench's status and counter reads on the ring. The SRAMs are not counted
+in either figure (65.633 mW at full load, 0.017 mW idle), and their models
+are typical-only.
 
 Placement
 ---------
@@ -386,25 +385,22 @@ names every missing or stale input rather than hand off an incomplete set.
 Open items
 ----------
 
-* Both levels give ``SIGNOFF PASS`` in release-3, a ``make signoff`` from a
-  clean checkout (signoff-7, top-signoff-4), and in their ``--release``
-  runs after it (release-q-3, release-t-4). The top's runs leave out the kit's extra DRC rules,
+* The design is not signed off. Both levels give ``SIGNOFF PASS`` in
+  release-4, a ``make signoff`` from a clean checkout (signoff-9,
+  top-signoff-6), but the requirements below stay missed. The top's runs leave out the kit's extra DRC rules,
   whose LU.c part never finished on its die. A stand-in check runs the
   kit's LU.c and LU.c1 on the top's own cells in windows and finds no
-  marker (latchup-3). This stays open as a ``tool:`` row. The quadrants
+  marker (latchup-4). This stays open as a ``tool:`` row. The quadrants
   pass every extra rule in their own runs.
 * Not met: the flat checks leave ``clk_tdc`` skew at 0.772 ns against
-  0.6 ns and the ``clk_tdc`` to ``clk_rd`` crossing skew at 0.302 ns against
-  0.3 ns, both at the slow corner. The port budgets on the ring node's
-  inputs (``shift`` hold -0.009 ns at slow) come out short when counted from
-  the flat mean arrival (flat-7).
+  0.6 ns at the slow corner. The port budgets on the ring node's inputs
+  (``shift`` hold -0.010 ns at slow) come out short when counted from the
+  flat mean arrival (flat-8). Every crossing is within 0.3 ns at both
+  corners.
 * The quadrant's starting utilization is 55.8% against 53%, in the outline
   frozen before its lane FIFOs went from 8 to 16 entries.
-* The idle-power report could not compute on release-3's netlists: its
-  gate-level replay in Icarus left the window port unknown from 355.687 us
-  on. The power figures above are of release 1.0's layout.
-* The top's timing views are written from top-signoff-4's parasitics of
-  top-p's layout (handoff-4).
+* The top's timing views are written from top-signoff-6's parasitics of
+  top-p2's layout (handoff-5).
 * The top's Liberty views have no timing arcs on ``res_*``, ``res_ready``,
   ``win_data`` and ``win_valid``. ``write_timing_model`` relates arcs to the
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the

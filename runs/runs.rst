@@ -813,6 +813,96 @@ and are estimates.
      - clean (main rules and LVS)
      - 
      - 
+   * - replay-dbg-1
+     - ``464879e``
+     - idle-power-7's replay image and stimulus cut at 355.9 us, every net dumped from 353 us: the window slices take the quadrants' new ``wprog_valid`` at the edge that launches it, a zero-delay race of the replay (``runs/release-4.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - idle-power-8
+     - ``3ee888b``
+     - the report with the mended replay on release-3's netlists: 106,305 samples compared, 0 mismatches, 0 unknown; its power step stopped on the timer's VCD reader ("Error: stoll"), mended in ``4b01348``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-q
+     - ``464879e``
+     - trial: the top laid out again with ``DIVIDED_EARLY_STAGES`` 5; crossings 0.162 to 0.187 ns at slow, flat ``shift`` hold -0.041 ns at slow; not taken in
+     - +0.037 (flat func)
+     - 0
+     - -0.041 (flat shift, slow)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - top-p2
+     - ``28eb239``
+     - top-p's routed layout with the clock ECO (``clk_rd`` gate one hub-tap buffer earlier) and its timing ECO; crossings 0.169 to 0.198 ns at slow, 0.070 to 0.125 ns at fast
+     - +0.036 (flat func)
+     - 0
+     - -0.010 (flat shift, slow)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - signoff-8, top-signoff-5
+     - ``28eb239``
+     - release-4a: the whole runs of both levels, SIGNOFF PASS (29 and 30 checks); the run was stopped in its idle-power step, whose power reading had to change
+     - +0.037, +0.036
+     - 0
+     - +0.025, +0.069
+     - 0
+     - clean
+     - 45,435
+     - 
+   * - signoff-9
+     - ``4b01348``
+     - release-4: the quadrant's whole run on q-eco-12, SIGNOFF PASS, 29 checks, figures recorded
+     - +0.037
+     - 0
+     - +0.025
+     - 0
+     - clean (extra rules and LVS)
+     - 45,435
+     - 
+   * - top-signoff-6
+     - ``4b01348``
+     - release-4: the top's whole run on top-p2, extra DRC rules left out, SIGNOFF PASS, 30 checks, figures recorded
+     - +0.036
+     - 0
+     - +0.069
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
+   * - flat-8, idle-power-9
+     - ``4b01348``
+     - release-4: flat timing, clocks and idle power on signoff-9's and top-signoff-6's netlists and parasitics (``clk_tdc`` skew 0.772 ns at slow; crossings 0.169 to 0.198 ns at slow; idle 3.54% of full load, 6.296 against 178.025 mW; the replay equal to the RTL in all 106,305 samples; 99.5% of flops gated)
+     - +0.036 (func)
+     - 0
+     - -0.010 (shift, slow)
+     - 
+     - 
+     - 
+     - 
+   * - latchup-4
+     - ``4b01348``
+     - release-4: ``make latchup-top`` on top-p2's GDS, 21 windows, LU.c 0 and LU.c1 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -845,3 +935,4 @@ Records
    wl-1
    q-route-6
    release-3
+   release-4

@@ -15,16 +15,16 @@ hze_quadrant,timed_endpoints,42644
 hze_quadrant,wire_length_um,3.79959e+06
 hze_top,bench_lane_occupancy_pct,50
 hze_top,bench_lost_timestamps,0
-hze_top,cell_area_um2,259780
+hze_top,cell_area_um2,259797
 hze_top,core_area_um2,9.95743e+06
 hze_top,die_area_um2,1.00313e+07
 hze_top,excepted_endpoints,208
 hze_top,exceptions,11
-hze_top,hold_slack_ns,0.029095
+hze_top,hold_slack_ns,0.068548
 hze_top,max_delays_ns,7.5
 hze_top,period_ns,7.5
-hze_top,power_mw,197.554
-hze_top,setup_slack_ns,0.044436
+hze_top,power_mw,197.557
+hze_top,setup_slack_ns,0.035538
 hze_top,synth_cells,3731
 hze_top,timed_endpoints,8213
 hze_top,wire_length_um,2.36712e+06

@@ -13,45 +13,48 @@ register-ring node.
 
 ![Routed quadrant](runs/hze_quadrant_routed.png)
 
-*The routed quadrant at `LANE_FIFO_DEPTH` 16 after its timing ECO (run q-eco-12, signed off in signoff-7): two SRAMs along the
+*The routed quadrant at `LANE_FIFO_DEPTH` 16 after its timing ECO (run q-eco-12, signed off in signoff-9): two SRAMs along the
 north edge with pins facing south, two mirrored along the south edge, the
 logic band between them under the TopMetal1 supply straps, and every pin in
 the north gap. Its clock nets are in `runs/hze_quadrant_clock.png`, and the
-top's clock structure along its strip in `runs/hze_top_clock.png`.*
+top's clock structure along its strip, of top-p before its clock ECO moved
+one pin, in `runs/hze_top_clock.png`.*
 
-**Status: both levels laid out again after release 1.0, and both give
-`SIGNOFF PASS`, but the design does not yet meet every requirement.** Since
-release 1.0 (tag `v1.0`) the ring node frames a packet cut by `rst_ring_n`
-as the interface's Resets section says, the lane FIFOs hold the planned 16
-entries, the bench's workload draws random arrivals, and `make signoff`
-ends non-zero when a step misses outside `signoff/pending`. Both levels
-were laid out again from synthesis. The figures come from release-3: one
-`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
-`8814029`, whose layouts and sign-off runs are described in
-`runs/release-3.rst`. Later commits changed only the results script, the
-pending list, the documents and the records, and no layout. After release-3,
-`signoff run --release` gave `SIGNOFF PASS` on each level from the same
-checkout (release-q-3, release-t-4).
+**Status: not signed off.** Both levels give `SIGNOFF PASS` from the
+sign-off command, but the design still misses requirements that stand in
+`signoff/pending`: the flat `clk_tdc` skew, the ring node's input port
+budgets in `shift` counted flat, and the quadrant's starting utilization;
+and the sign-off command cannot finish the kit's extra DRC rules on the
+top's die (a `tool:` row). The hand-off is built from these layouts, the
+best routed databases. The figures come from release-4: one `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit `4b01348`,
+described in `runs/release-4.rst`. Since release-3 the top's ECO moves the
+`clk_rd` gate's clock one buffer earlier, which brings the `clk_tdc` to
+`clk_rd` crossing skew within 0.3 ns; the idle-power report's gate-level
+replay no longer races its own clock trees, and the report reads power
+again; and the results of `make signoff` excuse a miss only in the mode and
+corner that its pending row names. The quadrant's layout is release-3's.
 
-- `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-7 (29 checks pass,
+- `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-9 (29 checks pass,
   DRC with the kit's extra rules, LVS, timing at every corner in both modes,
-  gate-level simulation and mutants among them) and in its release run.
-- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-4 (30 checks) and
-  in its release run. Its
+  gate-level simulation and mutants among them).
+- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-6 (30 checks). Its
   runs leave out the kit's extra DRC rules, as the tool allows above 10,000
   cells and as its release bars do, because their LU.c part has never
   finished on the top's die (360 min in top-signoff-2). The project's
   stand-in, `make latchup-top`, runs the kit's LU.c and LU.c1 on the top's
   own cells in windows and finds no marker. This stays open as the `tool:`
   row `hze_top:drc` in `signoff/pending`.
+- `make signoff` ended with status 0 in release-4: every step passed or
+  missed only as listed in `signoff/pending` (flat timing's `shift slow
+  hold slack` under `flat_timing`, the clock report's `func slow clk_tdc
+  skew` under `insertion_delay`). Status 0 does not mean signed off.
 - Not met, each in `signoff/pending` with its figure: flat `clk_tdc` skew
   at slow is 0.772 ns against 0.6 ns, most of it inside the quadrant's own
-  tree. The `clk_tdc` to `clk_rd` crossing skew at slow is 0.302 ns against
-  0.3 ns. The ring node's input port budgets in `shift` miss hold by 0.009
-  ns at slow when counted from the flat mean arrival. The quadrant's
-  starting utilization is 55.8% against 53%, since the outline stayed
-  frozen when the FIFOs doubled. The idle-power report could not compute
-  on release-3's netlists, so `make signoff` ended non-zero.
+  tree. The ring node's input port budgets in `shift` miss hold by 0.010 ns
+  at slow when counted from the flat mean arrival. The quadrant's starting
+  utilization is 55.8% against 53%, since the outline stayed frozen when
+  the FIFOs doubled.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -62,32 +65,33 @@ or a failing test.
 
 ## Targets and results
 
-Figures are from release-3 (`runs/release-3.rst`): `make signoff
-SIGNOFF_RECORD=--record` from a clean checkout of commit `8814029`, on the
-quadrant's q-eco-12 and the top's top-p. Its runs are the quadrant's whole
-run signoff-7, the top's whole run top-signoff-4, flat-7, idle-power-7 and
-latchup-3. Older figures name their run.
+Figures are from release-4 (`runs/release-4.rst`): `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit `4b01348`, on the
+quadrant's q-eco-12 and on top-p2 (top-p's routed layout with the clock
+ECO and its timing ECO). Its runs are the quadrant's whole run signoff-9,
+the top's whole run top-signoff-6, flat-8, idle-power-9 and latchup-4.
+Older figures name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.037 ns | signoff-7 |
-| Quadrant hold, every corner | 0 ns | +0.025 ns (fast) | signoff-7 |
-| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.044 ns, hold +0.029 ns | top-signoff-4 |
-| Quadrant size | 36,000 cells, 1.5 times allowed | 45,435 logic cells | signoff-7 |
-| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-7, top-signoff-4 |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.037 ns | signoff-9 |
+| Quadrant hold, every corner | 0 ns | +0.025 ns (fast) | signoff-9 |
+| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.036 ns, hold +0.069 ns | top-signoff-6 |
+| Quadrant size | 36,000 cells, 1.5 times allowed | 45,435 logic cells | signoff-9 |
+| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-9, top-signoff-6 |
 | Quadrant starting utilization | 53% | 55.8% (not met: the outline frozen for depth 8 holds the depth-16 FIFOs) | q-place-6, floorplan check of `8814029` |
-| Sustained throughput | no loss at 50% lane occupancy, each lane carrying a timestamp at each `clk_tdc` edge with probability 1/2, independently of the other lanes and edges, with bins uniform within the windows | `lane_occupancy_pct` 50 (655,182 of 1,310,720 lane-edges, 49.99%, printed to a whole percent), `lost_timestamps` 0 | signoff-7, top-signoff-4 (`test=workload`); wl-1 for other seeds |
-| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-7, top-signoff-4 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all and 90% in control logic, top 96.7% and 95% | signoff-7, top-signoff-4 |
-| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.772 ns at slow (not met), 0.358 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.080, 0.005, 0.396 ns; the quadrant alone 0.664 ns (sign-off's `clock_skew_ns` figure, which its checks do not bound) | flat-7, signoff-7 |
-| Insertion delay | 5.1 ns | 4.562 ns at slow (flat) | flat-7 |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.171 to 0.302 ns (`clk_tdc` to `clk_rd` 0.302 ns, not met), fast 0.069 to 0.128 ns | flat-7 |
-| Flat timing, both modes | 0 ns | `func` met (setup +0.037 ns at slow, hold +0.025 ns at fast); `shift` hold -0.009 ns at slow on the ring node's inputs (not met), +0.025 ns at fast | flat-7 |
-| Idle standard-cell power | 15% of full load | not computed on these layouts: the report's gate-level replay in Icarus went unknown on the window port from 355.687 us (open); 3.91% on release 1.0's depth-8 layout | idle-power-7, idle-power-6 |
-| Flops behind clock gates | 90% | 99.5% (27,502 of 27,639) | idle-power-7 |
-| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.079% | signoff-7, top-signoff-4 |
-| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-7, top-signoff-4, top-signoff-2, latchup-3 |
-| Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-3's scan flushes on q-eco-12 and top-p |
+| Sustained throughput | no loss at 50% lane occupancy, each lane carrying a timestamp at each `clk_tdc` edge with probability 1/2, independently of the other lanes and edges, with bins uniform within the windows | `lane_occupancy_pct` 50 (655,182 of 1,310,720 lane-edges, 49.99%, printed to a whole percent), `lost_timestamps` 0 | signoff-9, top-signoff-6 (`test=workload`); wl-1 for other seeds |
+| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-9, top-signoff-6 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all and 90% in control logic, top 96.7% and 95% | signoff-9, top-signoff-6 |
+| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.772 ns at slow (not met), 0.358 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.080, 0.005, 0.396 ns; the quadrant alone 0.664 ns (sign-off's `clock_skew_ns` figure, which its checks do not bound) | flat-8, signoff-9 |
+| Insertion delay | 5.1 ns | 4.562 ns at slow (flat) | flat-8 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.169 to 0.198 ns, fast 0.070 to 0.125 ns | flat-8 |
+| Flat timing, both modes | 0 ns | `func` met (setup +0.036 ns at slow, hold +0.025 ns at fast); `shift` hold -0.010 ns at slow on the ring node's inputs (not met), +0.025 ns at fast | flat-8 |
+| Idle standard-cell power | 15% of full load | 3.54% (6.296 mW idle against 178.025 mW at full load, typical corner, SRAMs apart); the replay's outputs equal the RTL's in all 106,305 samples | idle-power-9 |
+| Flops behind clock gates | 90% | 99.5% (27,502 of 27,639) | idle-power-9 |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.080% | signoff-9, top-signoff-6 |
+| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-9, top-signoff-6, top-signoff-2, latchup-4 |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-4's scan flushes on q-eco-12 and top-p2 |
 
 ## Tools
 
@@ -119,7 +123,7 @@ Other targets:
 | `make -C flow quadrant-cts QUADRANT_CLOCK_BALANCE=1 BUILD_DIR=DIR` | the quadrant's trial clock tree, not signed off, in a build folder DIR of its own that holds a copy of `build/flow` (in `build/flow` it would replace the signed-off tree); its recorded runs (q-cts-5 to q-eco-11) are of commit `014f437`, at `LANE_FIFO_DEPTH` 8 |
 | `make quadrant-eco` | timing ECO on the routed quadrant in two rounds (variants `eco1` and `eco`), each against sign-off's parasitics of the database before it; clock buffers over the fanout limit are cloned |
 | `make quadrant-signoff`, `quadrant-eco-parasitics`, `quadrant-views` | the quadrant's whole sign-off run; parasitics of the ECO'd layout, then its LEF and Liberty, one corner a session |
-| `make top-final`, `top-eco`, `top-signoff` | the top flow on the routed quadrant's views (`make quadrant-views`) to GDS, its timing ECO against sign-off's parasitics, and its sign-off run |
+| `make top-final`, `top-eco`, `top-signoff` | the top flow on the routed quadrant's views (`make quadrant-views`) to GDS, its ECO (the `clk_rd` gate's clock moved one hub-tap buffer earlier, then timing against sign-off's parasitics), and its sign-off run |
 | `make quadrant-pictures` | pictures of the ECO'd quadrant and of its clock nets |
 | `make scan-flush-quadrant`, `scan-flush-top` | scan shift through every chain of the routed netlists |
 | `make four-state` | no output of `hze_top` unknown after reset, in Icarus |
@@ -161,10 +165,10 @@ when the contents of its inputs change.
 
 ## Open items
 
-Every open item after release-3, each in `signoff/pending` with its figure
+Every open item after release-4, each in `signoff/pending` with its figure
 where it is a target:
 
-- Flat `clk_tdc` skew at slow is 0.772 ns against 0.6 ns (flat-7); the
+- Flat `clk_tdc` skew at slow is 0.772 ns against 0.6 ns (flat-8); the
   quadrant alone spreads 0.664 ns by sign-off's own figure. What limits it
   (`runs/release-1.rst`): the tree builder leaves the quadrant's gated
   subtrees 7 to 11 stages deep, the repairs after it (the ECO's clone on
@@ -176,22 +180,11 @@ where it is a target:
   clock-tree stage but 0.517 ns routed, since long clock wires came out up
   to 0.34 ns off the placement estimate, and missed setup by 0.918 ns. It
   stays behind `QUADRANT_CLOCK_BALANCE=1`, off by default.
-- The `clk_tdc` to `clk_rd` crossing skew at slow is 0.302 ns against
-  0.3 ns (flat-7), new with this layout; the other directions are within
-  0.3 ns at both corners. No attempt has been made on it yet.
-- Flat timing (flat-7): `shift` hold -0.009 ns at slow on the ring node's
-  input ports. It is a port budget: flat, it counts from the mean clock
-  arrival of all registers, the quadrants' included, earlier at slow than
-  in the top's own sign-off run, where the same paths meet. `func` now
-  meets at both corners.
-- The idle-power report (idle-power-7) could not compute on release-3's
-  final netlists. Its gate-level replay of the workload run in Icarus left
-  the window port's outputs unknown from 355.687 us on, 4 samples differing
-  from the RTL and 59,005 of 106,305 unknown, so it read no power, and
-  `make signoff` failed that step. The same netlists pass the workload in
-  signoff's own gate-level simulation from four starts (two-state
-  Verilator). The replay took 111 minutes for the 798 us run. The cause is
-  not found yet.
+- Flat timing (flat-8): `shift` hold -0.010 ns at slow on the ring node's
+  input ports (`ring_in_data[4]` to `[7]`). It is a port budget: flat, it
+  counts from the mean clock arrival of all registers, the quadrants'
+  included, earlier at slow than in the top's own sign-off run, where the
+  same paths meet. `func` meets at both corners.
 - The quadrant's starting utilization is 55.8% against 53% (q-place-6). The
   outline was sized for 53.2% at `LANE_FIFO_DEPTH` 8 and stayed frozen
   when the depth became the planned 16. The floorplan check reports the
@@ -239,8 +232,15 @@ where it is a target:
   stay apart so that the signed-off layouts' stage keys hold, until the
   trial tree is taken into the flow or dropped. The ECO's sizing step for
   slew and load reads the violators from the text of the timer's
-  `report_check_types` report.
-- Known weaknesses of the checks and the bench: the bench
+  `report_check_types` report. The top's clock ECO
+  (`flow/hze_top/eco_clock.tcl`) finds the `clk_rd` gate's hub-tap buffer
+  by its net's name, and the comments on `DIVIDED_EARLY_STAGES` in
+  `flow/hze_top/config.mk` and `clock.tcl` do not mention the ECO's extra
+  buffer, since those files are hashed into the top's earlier stage keys.
+- Known weaknesses of the checks and the bench: `scripts/idle_power.py`
+  and `scripts/scan_flush.py` each write their own copy of the kit's cell
+  models with a clock-to-output delay on the flops, one on the flop and
+  latch primitives and one on the flops' output buffers. The bench
   does not check `ring_out_data` at 0 during `rst_ring_n`. It asserts both
   resets 150 ns after its clocks start, a case that the integration notes'
   400 ns rule leaves out, and no run starts exactly at that rule. The
