@@ -193,3 +193,8 @@ ran anew.
 
 ``make signoff`` ended with status 0. The top's pictures in ``runs/`` are
 of top-p, before the clock ECO moved one pin; they were not drawn again.
+
+After release-4, ``signoff run --release`` of each level from the same
+checkout, with release-4's ``runs/signoff.csv`` in it: release-q-4 gave
+``SIGNOFF PASS hze_quadrant: 30 passed`` and release-t-5 ``SIGNOFF PASS
+hze_top: 31 passed``, ``record`` passing in both.

@@ -903,6 +903,26 @@ and are estimates.
      - 0
      - 
      - 
+   * - release-q-4
+     - ``4b01348``
+     - ``signoff run --release`` of the quadrant after release-4's ``make signoff``; SIGNOFF PASS, 30 checks pass, ``record`` among them
+     - +0.037
+     - 0
+     - +0.025
+     - 0
+     - clean (extra rules and LVS)
+     - 
+     - 
+   * - release-t-5
+     - ``4b01348``
+     - ``signoff run --release`` of the top after release-4's ``make signoff``; SIGNOFF PASS, 31 checks pass, ``record`` among them
+     - +0.036
+     - 0
+     - +0.069
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.

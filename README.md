@@ -34,6 +34,8 @@ described in `runs/release-4.rst`. Since release-3 the top's ECO moves the
 replay no longer races its own clock trees, and the report reads power
 again; and the results of `make signoff` excuse a miss only in the mode and
 corner that its pending row names. The quadrant's layout is release-3's.
+After release-4, `signoff run --release` gave `SIGNOFF PASS` on each level
+from the same checkout (release-q-4, release-t-5).
 
 - `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-9 (29 checks pass,
   DRC with the kit's extra rules, LVS, timing at every corner in both modes,
