@@ -17,7 +17,8 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
   quadrant-eco1-parasitics quadrant-eco \
   quadrant-signoff quadrant-eco-parasitics quadrant-views \
   quadrant-report quadrant-pictures quadrant-check top-synth early early-quadrant early-top \
-  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power latchup-top top-final top-parasitics top-eco top-report top-signoff scan-flush-top signoff handoff clean
+  floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power latchup-top \
+  antenna-quadrant antenna-top top-final top-parasitics top-eco top-report top-signoff scan-flush-top signoff handoff clean
 
 # Every step runs even when one before it failed, so that a landing shows all
 # of its misses; the testbench and the flow run side by side.
@@ -209,7 +210,7 @@ signoff:
 	  --step quadrant-signoff=$(QUADRANT_SIGNOFF) --step views --step top-final --step top-signoff=$(TOP_SIGNOFF) \
 	  --step four-state --step scan-flush-quadrant --step scan-flush-top --step 'flat-timing:flat_timing=^shift slow hold slack$$' \
 	  --step 'crossing-skew:insertion_delay=^func slow clk_tdc skew$$' \
-	  --step idle-power --step latchup-top; \
+	  --step idle-power --step latchup-top --step antenna-quadrant --step antenna-top; \
 	  echo $$? > $(SIGNOFF_STEPS_DIR)/results.rc
 	$(MAKE) handoff
 	@exit $$(cat $(SIGNOFF_STEPS_DIR)/results.rc)
@@ -220,7 +221,8 @@ signoff_step = mkdir -p $(SIGNOFF_STEPS_DIR) && \
   { ( $(2) ); echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).rc; } 2>&1 | tee $(SIGNOFF_STEPS_DIR)/$(1).log
 
 SIGNOFF_STEPS := so-quadrant-signoff so-views so-top-final so-top-signoff so-four-state \
-  so-scan-flush-quadrant so-scan-flush-top so-flat-timing so-crossing-skew so-idle-power so-latchup-top
+  so-scan-flush-quadrant so-scan-flush-top so-flat-timing so-crossing-skew so-idle-power so-latchup-top \
+  so-antenna-quadrant so-antenna-top
 .PHONY: signoff-steps $(SIGNOFF_STEPS)
 signoff-steps: $(SIGNOFF_STEPS)
 so-quadrant-signoff:
@@ -245,6 +247,10 @@ so-idle-power: so-top-signoff
 	$(call signoff_step,idle-power,$(IDLE_POWER))
 so-latchup-top: so-top-final
 	$(call signoff_step,latchup-top,$(LATCHUP_TOP))
+so-antenna-quadrant:
+	$(call signoff_step,antenna-quadrant,$(ANTENNA_QUADRANT))
+so-antenna-top: so-top-final
+	$(call signoff_step,antenna-top,$(ANTENNA_TOP))
 
 # flat timing across both levels and the crossing-skew report, from the
 # final netlists and parasitics that each level's sign-off run writes
@@ -279,6 +285,18 @@ TOP_FINAL_GDS := $(BUILD_DIR)/flow_top/results/ihp-sg13g2/hze_top/eco/6_final.gd
 LATCHUP_TOP = python3 scripts/latchup_top.py $(TOP_FINAL_GDS) --out $(BUILD_DIR)/latchup/hze_top
 latchup-top:
 	$(LATCHUP_TOP)
+
+# Antenna ratios of each level's final GDS, a driver or diode counted only
+# from the metal that joins it, the blocks' own metal and gates included
+QUADRANT_FINAL_GDS := $(BUILD_DIR)/flow/results/ihp-sg13g2/hze_quadrant/eco/6_final.gds
+ANTENNA_QUADRANT = python3 scripts/antenna_gds.py $(QUADRANT_FINAL_GDS) --top hze_quadrant --threads 4 \
+	  --out $(BUILD_DIR)/antenna/hze_quadrant
+ANTENNA_TOP = python3 scripts/antenna_gds.py $(TOP_FINAL_GDS) --top hze_top --threads 4 --out $(BUILD_DIR)/antenna/hze_top
+antenna-quadrant:
+	$(ANTENNA_QUADRANT)
+
+antenna-top:
+	$(ANTENNA_TOP)
 
 # hand-off views of both levels
 include handoff.mk

@@ -24,7 +24,8 @@ ORFS = $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 # The views, ECO and hand-off SDC scripts read the finished layout and are no input of the
 # stages before it.
-LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl %/balance.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
+# The diodes at the banks' pins come in at global routing.
+LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl %/balance.tcl %/diodes.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl))
 SYNTH_KEY := $(call key,$(QUADRANT_RTL) $(QUADRANT_DIR)/rtl.mk $(QUADRANT_CONFIG) \
   $(PROJECT_DIR)/constraints/hze_quadrant.func.sdc,depth $(LANE_FIFO_DEPTH) $(FLOW_HOME))
 FLOORPLAN_KEY := $(call key,$(LIBRARY) $(addprefix $(QUADRANT_DIR)/, \
@@ -52,7 +53,8 @@ endif
 # roots' double-spacing rule, and without it the stage found no hold miss
 # (q-route-4).
 ROUTE_HOLD_MARGIN := -0.2
-ROUTE_KEY := $(call key,/dev/null,$(CTS_KEY) hold margin $(ROUTE_HOLD_MARGIN))
+ROUTE_KEY := $(call key,$(PROJECT_DIR)/flow/lib/diodes.tcl $(addprefix $(QUADRANT_DIR)/, \
+  antenna.tcl post_grt.tcl),$(CTS_KEY) hold margin $(ROUTE_HOLD_MARGIN))
 FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))
 # The ECO repairs against the parasitics that sign-off extracted from the
 # database before it, so they are among its inputs. It runs twice: the first
@@ -63,8 +65,8 @@ ECO1_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.base/parasitics
 ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.eco1/parasitics
 # The SPEF's *DATE line changes on every extraction, so it is left out.
 spef_sum = $(shell for f in $(sort $(wildcard $(1)/*.spef)); do grep -v '^\*DATE' $$f; done | sha256sum | cut -c1-16)
-ECO1_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl,$(FINAL_KEY) $(call spef_sum,$(ECO1_SPEF_DIR)))
-ECO_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl,$(ECO1_KEY) $(call spef_sum,$(ECO_SPEF_DIR)))
+ECO1_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl $(PROJECT_DIR)/flow/lib/diodes.tcl,$(FINAL_KEY) $(call spef_sum,$(ECO1_SPEF_DIR)))
+ECO_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl $(PROJECT_DIR)/flow/lib/diodes.tcl,$(ECO1_KEY) $(call spef_sum,$(ECO_SPEF_DIR)))
 
 # ORFS steps of each stage; the place stage ends with its timing repair
 SYNTH = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -31,7 +31,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
 # Keys hash the inputs' contents and settings with the key of the stage
 # before, as for the quadrant.
 top_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
-TOP_LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl %/balance.tcl,$(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl))
+TOP_LIBRARY := $(filter-out %/views.tcl %/eco.tcl %/handoff_sdc.tcl %/balance.tcl %/diodes.tcl,$(wildcard $(TOP_PROJECT_DIR)/flow/lib/*.tcl))
 VIEWS_KEY := $(call top_key,$(TOP_DIR)/quadrant_views.tcl \
   $(TOP_PROJECT_DIR)/constraints/hze_quadrant.func.sdc $(wildcard $(QUADRANT_SOURCE)) \
   $(wildcard $(VIEW_FILES)),$(QUADRANT_VIEWS))
@@ -42,14 +42,16 @@ TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_LIBRARY) $(addprefix $(TOP_DIR)/, \
 TOP_PLACE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, \
   pins.tcl scan_stitch.tcl release_fences.tcl place_check.tcl),$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, cells.tcl clock.tcl post_cts.tcl),$(TOP_PLACE_KEY))
-TOP_ROUTE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, antenna.tcl post_grt.tcl setup.tcl),$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call top_key,$(addprefix $(TOP_DIR)/, antenna.tcl post_grt.tcl setup.tcl) \
+  $(TOP_PROJECT_DIR)/flow/lib/diodes.tcl,$(TOP_CTS_KEY))
 TOP_FINAL_KEY := $(call top_key,$(wildcard $(QUADRANT_GDS)),$(TOP_ROUTE_KEY))
 # The ECO moves the clk_rd gate's clock (eco_clock.tcl), then repairs against
 # sign-off's parasitics of the final database, as the quadrant's does; the
 # SPEF's *DATE line is left out of its key.
 TOP_ECO_SPEF_DIR ?= $(TOP_PROJECT_DIR)/build/signoff/hze_top.base/parasitics
 TOP_ECO_SPEF_SUM = $(shell for f in $(sort $(wildcard $(TOP_ECO_SPEF_DIR)/*.spef)); do grep -v '^\*DATE' $$f; done | sha256sum | cut -c1-16)
-TOP_ECO_KEY = $(call top_key,$(TOP_DIR)/eco_clock.tcl $(TOP_PROJECT_DIR)/flow/lib/eco.tcl,$(TOP_FINAL_KEY) $(TOP_ECO_SPEF_SUM))
+TOP_ECO_KEY = $(call top_key,$(TOP_DIR)/eco_clock.tcl $(TOP_PROJECT_DIR)/flow/lib/eco.tcl \
+  $(TOP_PROJECT_DIR)/flow/lib/diodes.tcl,$(TOP_FINAL_KEY) $(TOP_ECO_SPEF_SUM))
 
 # ORFS steps of each stage
 VIEWS = for corner in slow fast; do \

@@ -24,3 +24,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Diodes beside the banks' pins before global routing, and beside the gates
+# that its repair adds on bank outputs (flow/lib/diodes.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(QUADRANT_DIR)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QUADRANT_DIR)/post_grt.tcl

@@ -1,6 +1,7 @@
 # Timing ECO on the routed quadrant, against the sign-off parasitics
 # The repair sees the extracted slow and fast parasitics, mends setup and
 # hold, and reroutes only the nets it touched.
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -158,6 +159,10 @@ report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
+# A buffer that the repair put on a hardened block's output is a gate that
+# the block drives, and gets a diode beside it.
+source [file join $eco_dir diodes.tcl]
+block_pin_diodes
 detailed_placement
 check_placement -verbose
 
