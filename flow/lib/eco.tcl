@@ -194,10 +194,13 @@ utl::info FLW 950 "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Rerouted long nets can break the antenna rule again. Diodes go in and the
-# router takes those nets up again, for up to three rounds.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+# Rerouted long nets can break the antenna rule again. Diodes or jumpers go
+# in and the router takes those nets up again, for up to three rounds. The
+# kit's rule read on the GDS counts some nets above what check_antennas
+# computes from the LEF (one logic net at 200 against 200 in the routed
+# quadrant of q-route-7, which check_antennas passed), so the repair aims
+# 20% below the limit.
+for {set round 0} {$round < 3 && [repair_antennas -ratio_margin 20]} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas
