@@ -132,6 +132,7 @@ Other targets:
 | `make flat-timing`, `crossing-skew` | flat timing of both levels, and insertion, skew and crossing skew |
 | `make idle-power` | standard-cell power idle against full load, and the share of gated flops |
 | `make latchup-top` | the kit's LU.c and LU.c1 on the top's own cells, in windows, in place of the extra DRC rules' part that does not finish on the whole die |
+| `make antenna-quadrant`, `antenna-top` | each level's antenna ratios in its final GDS, with the banks' and quadrants' own metal and gates, a driver or diode counted only from the metal that joins it (a stricter copy of the kit's antenna deck, written at run time) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, clock insertion and the two reports of both levels, with a manifest, in `build/handoff` |
 | `make early` | `signoff run --early` on both levels |
 | `make model` | Murphi models of the bank pipeline and the lane arbitration |
@@ -163,7 +164,7 @@ when the contents of its inputs change.
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, timing budgets, model checking, design review |
 | `runs/` | the run table, records of deciding runs and the layout picture |
-| `scripts/`, `tests/` | the project's own checks (floorplan, scan flush, four-state, flat timing and clocks, idle power, the top's LU.c stand-in, the results of `make signoff`, the hand-off manifest) and their test cases |
+| `scripts/`, `tests/` | the project's own checks (floorplan, scan flush, four-state, flat timing and clocks, idle power, the top's LU.c stand-in, the GDS antenna check, the results of `make signoff`, the hand-off manifest) and their test cases |
 
 ## Open items
 
