@@ -14,7 +14,7 @@ TOP_SYNTH := $(BUILD_DIR)/hze_top/synth/hze_top.v
 
 .PHONY: check model model-test function function-quadrant function-top \
   quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-parasitics quadrant-eco1 \
-  quadrant-eco1-parasitics quadrant-eco \
+  quadrant-eco1-parasitics quadrant-eco2 quadrant-eco2-parasitics quadrant-eco \
   quadrant-signoff quadrant-eco-parasitics quadrant-views \
   quadrant-report quadrant-pictures quadrant-check top-synth early early-quadrant early-top \
   floorplan-check script-tests four-state scan-flush-quadrant flat-timing crossing-skew idle-power latchup-top \
@@ -88,7 +88,7 @@ define level_parasitics
 	fi
 endef
 
-# two ECO rounds, each against the parasitics of the database before it
+# three ECO rounds, each against the parasitics of the database before it
 quadrant-parasitics: quadrant-final
 	$(call level_parasitics,hze_quadrant,base,$(BUILD_DIR)/signoff/hze_quadrant.base,$(call layout_key,$(QUADRANT_LAYOUTS)/base/6_final.odb,hze_quadrant))
 
@@ -98,7 +98,13 @@ quadrant-eco1: quadrant-parasitics
 quadrant-eco1-parasitics: quadrant-eco1
 	$(call level_parasitics,hze_quadrant,eco1,$(BUILD_DIR)/signoff/hze_quadrant.eco1,$(call layout_key,$(QUADRANT_LAYOUTS)/eco1/6_final.odb,hze_quadrant))
 
-quadrant-eco: quadrant-eco1-parasitics
+quadrant-eco2: quadrant-eco1-parasitics
+	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
+
+quadrant-eco2-parasitics: quadrant-eco2
+	$(call level_parasitics,hze_quadrant,eco2,$(BUILD_DIR)/signoff/hze_quadrant.eco2,$(call layout_key,$(QUADRANT_LAYOUTS)/eco2/6_final.odb,hze_quadrant))
+
+quadrant-eco: quadrant-eco2-parasitics
 	$(MAKE) -C flow $@ NUM_CORES=$(THREADS) LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
 
 # whole sign-off of the quadrant, which the top's levels check reads

@@ -57,16 +57,21 @@ ROUTE_KEY := $(call key,$(PROJECT_DIR)/flow/lib/diodes.tcl $(addprefix $(QUADRAN
   antenna.tcl post_grt.tcl),$(CTS_KEY) hold margin $(ROUTE_HOLD_MARGIN))
 FINAL_KEY := $(call key,/dev/null,$(ROUTE_KEY))
 # The ECO repairs against the parasitics that sign-off extracted from the
-# database before it, so they are among its inputs. It runs twice: the first
-# round (variant eco1) on the final database, the second (variant eco) on
-# the first round's, since the first round's reroute left setup -0.206 ns
-# and hold -0.024 ns where it had met its margins before (signoff-2).
+# database before it, so they are among its inputs. It runs three times:
+# the first round (variant eco1) on the final database, the second (eco2)
+# on the first round's, since the first round's reroute left setup -0.206 ns
+# and hold -0.024 ns where it had met its margins before (signoff-2), and
+# the third (eco) on the second's, since the second round's hold buffers
+# and reroute left setup -0.042 ns into a bank input in release-5, where
+# that round had met its margin.
 ECO1_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.base/parasitics
-ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.eco1/parasitics
+ECO2_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.eco1/parasitics
+ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/hze_quadrant.eco2/parasitics
 # The SPEF's *DATE line changes on every extraction, so it is left out.
 spef_sum = $(shell for f in $(sort $(wildcard $(1)/*.spef)); do grep -v '^\*DATE' $$f; done | sha256sum | cut -c1-16)
 ECO1_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl $(PROJECT_DIR)/flow/lib/diodes.tcl,$(FINAL_KEY) $(call spef_sum,$(ECO1_SPEF_DIR)))
-ECO_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl $(PROJECT_DIR)/flow/lib/diodes.tcl,$(ECO1_KEY) $(call spef_sum,$(ECO_SPEF_DIR)))
+ECO2_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl $(PROJECT_DIR)/flow/lib/diodes.tcl,$(ECO1_KEY) $(call spef_sum,$(ECO2_SPEF_DIR)))
+ECO_KEY = $(call key,$(PROJECT_DIR)/flow/lib/eco.tcl $(PROJECT_DIR)/flow/lib/diodes.tcl,$(ECO2_KEY) $(call spef_sum,$(ECO_SPEF_DIR)))
 
 # ORFS steps of each stage; the place stage ends with its timing repair
 SYNTH = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -80,6 +85,7 @@ ROUTE = $(ORFS) HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) do-route
 FINAL = $(ORFS) do-finish && $(ORFS) do-gds
 RESULTS_ROOT := $(BUILD_DIR)/results/ihp-sg13g2/hze_quadrant
 ECO1_RESULTS := $(RESULTS_ROOT)/eco1
+ECO2_RESULTS := $(RESULTS_ROOT)/eco2
 ECO_RESULTS := $(RESULTS_ROOT)/eco
 # $(call eco_round,VARIANT,FROM,SPEF_DIR): an ECO round on the final
 # database of variant FROM, written as variant VARIANT
@@ -104,7 +110,7 @@ define stage
 	fi
 endef
 
-.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-eco1 quadrant-eco \
+.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-cts quadrant-route quadrant-final quadrant-eco1 quadrant-eco2 quadrant-eco \
   quadrant-report quadrant-pictures quadrant-check quadrant-clean
 
 quadrant-synth:
@@ -129,8 +135,11 @@ quadrant-final: quadrant-route
 quadrant-eco1:
 	$(call stage,eco1,$(ECO1_KEY),$(ECO1_RESULTS)/6_final.gds,$(call eco_round,eco1,base,$(ECO1_SPEF_DIR)))
 
+quadrant-eco2:
+	$(call stage,eco2,$(ECO2_KEY),$(ECO2_RESULTS)/6_final.gds,$(call eco_round,eco2,eco1,$(ECO2_SPEF_DIR)))
+
 quadrant-eco:
-	$(call stage,eco,$(ECO_KEY),$(ECO_RESULTS)/6_final.gds,$(call eco_round,eco,eco1,$(ECO_SPEF_DIR)))
+	$(call stage,eco,$(ECO_KEY),$(ECO_RESULTS)/6_final.gds,$(call eco_round,eco,eco2,$(ECO_SPEF_DIR)))
 
 quadrant-report: quadrant-place
 	for mode in func shift; do \

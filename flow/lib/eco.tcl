@@ -115,6 +115,23 @@ utl::info FLW 977 "[expr {[llength $rewired] / 3}] clock buffers cloned under ne
 # limits that placement had met on its estimate (signoff-6, first run). The
 # driver of each such net is sized up, a step a round, so that every net
 # stays as routed and keeps its parasitics.
+# The timer prints a pin as INSTANCE/PIN with its brackets plain, while the
+# database keeps the brackets of a flat instance name escaped
+# (g_bank\[0\].u_pipeline.u_sram/u_macro), so a pin that is not found as
+# printed is looked up again with its instance part escaped.
+proc db_iterm {block name} {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set cut [string last / $name]
+    set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+    set inst [$block findInst $instance]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    }
+  }
+  return $iterm
+}
+
 proc over_limit_drivers {block} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -122,7 +139,7 @@ proc over_limit_drivers {block} {
   set drivers {}
   foreach line [split $report "\n"] {
     if {![string match "*(VIOLATED)" $line]} continue
-    set iterm [$block findITerm [lindex $line 0]]
+    set iterm [db_iterm $block [lindex $line 0]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL"} {
@@ -162,6 +179,15 @@ repair_timing -hold -hold_margin 0.03 -verbose
 # A buffer that the repair put on a hardened block's output is a gate that
 # the block drives, and gets a diode beside it.
 source [file join $eco_dir diodes.tcl]
+# A block input whose net already has a diode within 100 um gets no other
+# one here. The diodes put in before global routing were legalized up to
+# 80 um from their pins, and with them the antenna check of release-5's
+# GDS found no bank net over the limit. A diode added in an ECO round is
+# legalized as far away and lengthens the net: g_bank[0]'s B_DIN[23] had
+# three more, 79 to 154 um from its pin, and a slew of 0.655 ns against the
+# SRAM's 0.595 ns in release-5. A net that the hold repair splits off at a
+# block input has none and gets one.
+set ::diode_input_reach_um 100.0
 block_pin_diodes
 detailed_placement
 check_placement -verbose
@@ -195,13 +221,32 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted long nets can break the antenna rule again. Diodes or jumpers go
-# in and the router takes those nets up again, for up to three rounds. The
-# kit's rule read on the GDS counts some nets above what check_antennas
-# computes from the LEF (one logic net at 200 against 200 in the routed
-# quadrant of q-route-7, which check_antennas passed), so the repair aims
-# 20% below the limit.
-for {set round 0} {$round < 3 && [repair_antennas -ratio_margin 20]} {incr round} {
+# in and the router takes those nets up again, for up to three rounds.
+# check_antennas and repair_antennas count a gate's metal from the routed
+# wires and leave out the Metal1 of the cell's own pin, which the kit's rule
+# read on the GDS counts: u_descriptors/place25413/A came to 199.46 against
+# 200 in check_antennas and to 200.18 on the GDS of release-5's quadrant.
+# On a routed database repair_antennas' -ratio_margin adds nothing (no net
+# found at 50 on that quadrant). So for this repair alone every layer's
+# cumulative area limit is set 10% below the kit's, and the kit's limits
+# are put back before the last check and before the database is written.
+set tech [[ord::get_db] getTech]
+set kit_car {}
+foreach layer [$tech getLayers] {
+  if {![$layer hasDefaultAntennaRule]} continue
+  set rule [$layer getDefaultAntennaRule]
+  if {[$rule getCAR] > 0} {
+    dict set kit_car [$layer getName] [$rule getCAR]
+    $rule setCAR [expr {0.9 * [$rule getCAR]}]
+  }
+}
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+utl::info FLW 961 "antenna nets over 90% of the kit's cumulative limits after the repair: [check_antennas]"
+dict for {name car} $kit_car {
+  [[$tech findLayer $name] getDefaultAntennaRule] setCAR $car
 }
 check_antennas
 
