@@ -11,10 +11,11 @@ results and scan outputs on the east edge. It has one supply, ``VDD`` and
 ``VSS``, on TopMetal2.
 
 Figures below name the run that made them, as listed in *Runs*. Layout
-figures are from release-4 (the top's top-p2 and the quadrant's q-eco-12,
-signed off in top-signoff-6 and signoff-9) where no other run is named.
+figures are from release-6 (the top's top-r and the quadrant after its
+three ECO rounds, signed off in top-signoff-7 and signoff-11) where no
+other run is named.
 Pin positions were read from top-e; the top's pin and floorplan scripts
-have not changed since. Both levels give ``SIGNOFF PASS`` in release-4, but
+have not changed since. Both levels give ``SIGNOFF PASS`` in release-6, but
 the design is not signed off: the open items, the requirements not yet met
 among them, are listed at the end.
 
@@ -151,7 +152,7 @@ Clocks
 Every register of both levels sits within one insertion window from the
 ``clk_tdc`` pin, under the specification's 5.1 ns. The neighbours that share
 the clock root must balance their own port registers to the same arrival.
-The crossing-skew report on release-4's layouts (flat-8, functional mode)
+The crossing-skew report on release-6's layouts (flat-9, functional mode)
 gives these arrivals from the block's clock pins, earliest to latest, in
 ns:
 
@@ -164,27 +165,27 @@ ns:
      - Fast corner
    * - ``clk_tdc``
      - 27,395
-     - 3.428 to 4.562
-     - 1.610 to 2.139
+     - 3.357 to 4.521
+     - 1.572 to 2.131
    * - ``clk_rd``
      - 68
-     - 3.959 to 4.457
-     - 1.814 to 2.044
+     - 3.891 to 4.367
+     - 1.780 to 1.993
    * - ``clk_arr``
      - 35
-     - 4.011 to 4.440
-     - 1.826 to 2.023
+     - 3.944 to 4.368
+     - 1.791 to 1.986
    * - ``clk_ring``
      - 173
-     - 0.746 to 1.221
-     - 0.315 to 0.524
+     - 0.756 to 1.235
+     - 0.320 to 0.533
 
 The skew between ``clk_tdc`` and each divided clock at their crossing
-registers is at most 0.198 ns at the slow corner and 0.125 ns at the fast
+registers is at most 0.191 ns at the slow corner and 0.127 ns at the fast
 corner, within the specification's 0.3 ns. The ``clk_tdc`` skew over all
-its registers is 0.772 ns at the slow corner against 0.6 ns, since each
-quadrant's own registers spread over 0.72 ns; at the fast corner it is
-0.358 ns. ``hze_top_clock_insertion.rpt`` of the hand-off gives the same
+its registers is 0.810 ns at the slow corner against 0.6 ns, since the
+quadrant's own registers spread over 0.713 ns (signoff-11); at the fast
+corner it is 0.391 ns. ``hze_top_clock_insertion.rpt`` of the hand-off gives the same
 figures by quadrant and for ``scan_clk`` in ``shift``.
 
 ``clk_rd`` is our own divide by 2 and must rise in step with the packetizer's
@@ -242,8 +243,8 @@ roots select ``scan_clk``, and every clock gate is held open, the divided
 clocks' and the root gates included. Every flop then shifts on ``scan_clk`` at
 25 MHz, with ``scan_en`` high. The block has 8 chains. Chain ``k`` runs from
 ``scan_in[k]`` through chain ``k`` of each quadrant, west to east, and then
-through the top's own flops to ``scan_out[k]``. The scan flush of top-p2's final netlist (with
-q-eco-12's quadrants, in release-4) shifts cleanly through all of them:
+through the top's own flops to ``scan_out[k]``. The scan flush of top-r's final netlist (with
+release-6's quadrants) shifts cleanly through all of them:
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +298,12 @@ its budget for the die.
      - Run
    * - static IR drop, quadrant
      - 2%
-     - 0.039%
-     - signoff-9
+     - 0.038%
+     - signoff-11
    * - static IR drop, top
      - 1%
-     - 0.080%
-     - top-signoff-6
+     - 0.078%
+     - top-signoff-7
    * - standard-cell power at full load (typical corner)
      -
      - 178.025 mW
@@ -326,6 +327,28 @@ laser-off interval that follows the frame's last result word, with the
 testbench's status and counter reads on the ring. The SRAMs are not counted
 in either figure (65.633 mW at full load, 0.017 mW idle), and their models
 are typical-only.
+
+Antennas
+--------
+
+Inside the block every signal input of an SRAM and of each quadrant has an
+``sg13g2_antennanp`` diode on its net, placed before global routing, and so
+does each gate that an SRAM or quadrant output drives. The ECO's antenna
+repair works to 90% of the kit's cumulative area ratios, since the router's
+check leaves out the Metal1 of a cell's own pin. ``make antenna-quadrant``
+and ``make antenna-top`` read each level's final GDS with the metal and
+gates inside the SRAMs and quadrants, counting a driver or diode only from
+the metal that joins it, and fail at the kit's limit of 200.
+
+The block's LEF states no antenna figures on its pins (no
+``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``): ``write_abstract_lef`` writes
+none. The chip's router therefore sees no gate behind the block's inputs,
+and no diode is placed at the block's own ports for the chip's wires (the
+router's repair adds one only where its check finds a fault inside the
+block). The chip must check the
+antenna ratios of its wires into the block's pins on the merged GDS, with
+the block's gates, or put a diode beside each of those pins outside the
+block.
 
 Placement
 ---------
@@ -386,21 +409,22 @@ Open items
 ----------
 
 * The design is not signed off. Both levels give ``SIGNOFF PASS`` in
-  release-4, a ``make signoff`` from a clean checkout (signoff-9,
-  top-signoff-6), but the requirements below stay missed. The top's runs leave out the kit's extra DRC rules,
+  release-6, a ``make signoff`` from a clean checkout (signoff-11,
+  top-signoff-7), but the requirements below stay missed. The top's runs leave out the kit's extra DRC rules,
   whose LU.c part never finished on its die. A stand-in check runs the
   kit's LU.c and LU.c1 on the top's own cells in windows and finds no
-  marker (latchup-4). This stays open as a ``tool:`` row. The quadrants
+  marker (latchup-5). This stays open as a ``tool:`` row. The quadrants
   pass every extra rule in their own runs.
-* Not met: the flat checks leave ``clk_tdc`` skew at 0.772 ns against
+* Not met: the flat checks leave ``clk_tdc`` skew at 0.810 ns against
   0.6 ns at the slow corner. The port budgets on the ring node's inputs
-  (``shift`` hold -0.010 ns at slow) come out short when counted from the
-  flat mean arrival (flat-8). Every crossing is within 0.3 ns at both
-  corners.
+  (``shift`` hold -0.088 ns at slow and -0.009 ns at fast) and on
+  ``scan_out[7]`` (``func`` setup -0.011 ns at slow) come out short when
+  counted from the flat mean arrival (flat-9). Every crossing is within
+  0.3 ns at both corners.
 * The quadrant's starting utilization is 55.8% against 53%, in the outline
   frozen before its lane FIFOs went from 8 to 16 entries.
-* The top's timing views are written from top-signoff-6's parasitics of
-  top-p2's layout (handoff-5).
+* The top's timing views are written from top-signoff-7's parasitics of
+  top-r's layout (handoff-6).
 * The top's Liberty views have no timing arcs on ``res_*``, ``res_ready``,
   ``win_data`` and ``win_valid``. ``write_timing_model`` relates arcs to the
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the

@@ -923,6 +923,66 @@ and are estimates.
      - clean (main rules and LVS)
      - 
      - 
+   * - signoff-10, ant-q-1
+     - ``0b1d011``
+     - release-5: the quadrant with antenna diodes beside every bank input and every gate that a bank drives, two ECO rounds; SIGNOFF FAIL (slack and electrical: setup -0.042 ns into ``g_bank[0]``'s ``B_DIN[29]``, slew 0.655 ns against 0.595 ns on ``B_DIN[23]``); the GDS antenna check finds one gate at 200.18 against 200 (``u_descriptors/place25413/A``) and no bank net; the top's ECO stopped on its script, rewritten in the checkout during the run, and no top figure stands
+     - -0.042
+     - -0.066
+     - +0.031
+     - 0
+     - 
+     - 
+     - 
+   * - q-ant-1
+     - ``fdef308``
+     - the antenna repair of ``fdef308``'s ECO (90% of the kit's cumulative limits), run alone from a script outside the repository on signoff-10's layout with its fillers taken out: 20 nets, 26 diodes, then 2 nets and 2 diodes; stopped before its last check for the release run's cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - q-eco-14
+     - ``fdef308``
+     - a third ECO round on signoff-10's layout against its parasitics (3 threads): 1 slew sizing, 4 setup sizings, no diode beside a bank input, 20 then 2 antenna nets at 90%; sign-off's electrical check passes, setup -0.003 ns into ``g_bank[0]``'s ``B_DIN[29]`` (1 endpoint)
+     - -0.003
+     - -0.003
+     - +0.032
+     - 0
+     - 
+     - 
+     - 
+   * - signoff-11, ant-q-2
+     - ``fdef308``
+     - release-6: the quadrant's three ECO rounds (eco1, eco2, eco) with the antenna repair at 90% of the kit's limits; SIGNOFF PASS, 28 checks (``lock`` not applicable in that checkout), figures recorded; the GDS antenna check passes with 0 markers
+     - +0.057
+     - 0
+     - +0.031
+     - 0
+     - clean (extra rules and LVS)
+     - 45,435
+     - 
+   * - top-r, top-signoff-7
+     - ``fdef308``
+     - release-6: the top flow anew on signoff-11's views, with its ECO; SIGNOFF PASS, 30 checks, extra DRC rules left out, figures recorded
+     - +0.074
+     - 0
+     - +0.051
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
+   * - flat-9, latchup-5
+     - ``fdef308``
+     - release-6: flat timing and clocks on signoff-11's and top-signoff-7's netlists and parasitics (``clk_tdc`` skew 0.810 ns at slow; crossings 0.162 to 0.191 ns at slow, 0.077 to 0.127 ns at fast; ``func`` setup -0.011 ns at slow on ``scan_out[7]``; ``shift`` hold -0.088 ns at slow and -0.009 ns at fast on the ring node's inputs); the top's LU.c stand-in, 0 markers
+     - -0.011 (func, slow)
+     - -0.011
+     - -0.088 (shift, slow)
+     - 
+     - 0
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -956,3 +1016,5 @@ Records
    q-route-6
    release-3
    release-4
+   release-5
+   release-6

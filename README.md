@@ -13,50 +13,49 @@ register-ring node.
 
 ![Routed quadrant](runs/hze_quadrant_routed.png)
 
-*The routed quadrant at `LANE_FIFO_DEPTH` 16 after its timing ECO (run q-eco-12, signed off in signoff-9): two SRAMs along the
+*The routed quadrant at `LANE_FIFO_DEPTH` 16 after its three ECO rounds (release-6, signed off in signoff-11): two SRAMs along the
 north edge with pins facing south, two mirrored along the south edge, the
 logic band between them under the TopMetal1 supply straps, and every pin in
-the north gap. Its clock nets are in `runs/hze_quadrant_clock.png`, and the
-top's clock structure along its strip, of top-p before its clock ECO moved
-one pin, in `runs/hze_top_clock.png`.*
+the north gap. Its clock nets are in `runs/hze_quadrant_clock.png` (also
+release-6), the routed top in `runs/hze_top_routed.png` and its clock
+structure along its strip in `runs/hze_top_clock.png` (top-r, release-6).*
 
 **Status: not signed off.** Both levels give `SIGNOFF PASS` from the
-sign-off command, but the design still misses requirements that stand in
-`signoff/pending`: the flat `clk_tdc` skew, the ring node's input port
-budgets in `shift` counted flat, and the quadrant's starting utilization;
-and the sign-off command cannot finish the kit's extra DRC rules on the
-top's die (a `tool:` row). The hand-off is built from these layouts, the
-best routed databases. The figures come from release-4: one `make signoff
-SIGNOFF_RECORD=--record` from a clean checkout of commit `4b01348`,
-described in `runs/release-4.rst`. Since release-3 the top's ECO moves the
-`clk_rd` gate's clock one buffer earlier, which brings the `clk_tdc` to
-`clk_rd` crossing skew within 0.3 ns; the idle-power report's gate-level
-replay no longer races its own clock trees, and the report reads power
-again; and the results of `make signoff` excuse a miss only in the mode and
-corner that its pending row names. The quadrant's layout is release-3's.
-After release-4, `signoff run --release` gave `SIGNOFF PASS` on each level
-from the same checkout (release-q-4, release-t-5).
+sign-off command in release-6, but the design still misses requirements:
+the flat `clk_tdc` skew, port budgets counted flat (the ring node's inputs
+in `shift` at both corners, and `scan_out[7]` in `func` at slow), and the
+quadrant's starting utilization; and the sign-off command cannot finish the
+kit's extra DRC rules on the top's die (a `tool:` row). The figures come
+from release-6: one `make signoff SIGNOFF_RECORD=--record` from a clean
+checkout of commit `fdef308`, described in `runs/release-6.rst`. Since
+release-4 every input of an SRAM and of a quadrant, and every gate that
+their outputs drive, has an antenna diode, and the project's own antenna
+check reads each level's GDS with the blocks' own metal and gates
+(`make antenna-quadrant`, `make antenna-top`). The quadrant's ECO runs
+three rounds, and its antenna repair works to 90% of the kit's limits.
 
-- `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-9 (29 checks pass,
-  DRC with the kit's extra rules, LVS, timing at every corner in both modes,
-  gate-level simulation and mutants among them).
-- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-6 (30 checks). Its
-  runs leave out the kit's extra DRC rules, as the tool allows above 10,000
-  cells and as its release bars do, because their LU.c part has never
-  finished on the top's die (360 min in top-signoff-2). The project's
-  stand-in, `make latchup-top`, runs the kit's LU.c and LU.c1 on the top's
-  own cells in windows and finds no marker. This stays open as the `tool:`
-  row `hze_top:drc` in `signoff/pending`.
-- `make signoff` ended with status 0 in release-4: every step passed or
-  missed only as listed in `signoff/pending` (flat timing's `shift slow
-  hold slack` under `flat_timing`, the clock report's `func slow clk_tdc
-  skew` under `insertion_delay`). Status 0 does not mean signed off.
+- `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-11 (28 checks
+  pass, DRC with the kit's extra rules, LVS, timing at every corner in
+  both modes, gate-level simulation and mutants among them; `lock` was not
+  applicable, since that checkout had no lock beside it). The GDS antenna
+  check passes with 0 markers (ant-q-2).
+- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-7 (30 checks).
+  Its runs leave out the kit's extra DRC rules, as the tool allows above
+  10,000 cells and as its release bars do, because their LU.c part has
+  never finished on the top's die (360 min in top-signoff-2). The
+  project's stand-in, `make latchup-top`, runs the kit's LU.c and LU.c1
+  on the top's own cells in windows and finds no marker (latchup-5). This
+  stays open as the `tool:` row `hze_top:drc` in `signoff/pending`.
+  The top's GDS antenna check (ant-t-1) had not ended when this was written.
+- `make signoff` had not ended when this was written: its idle-power step and the top's GDS antenna check were still running. Its flat-timing step fails on two parts that `signoff/pending` does not list (`func slow setup slack`, `shift fast hold slack`), so it cannot end with status 0.
 - Not met, each in `signoff/pending` with its figure: flat `clk_tdc` skew
-  at slow is 0.772 ns against 0.6 ns, most of it inside the quadrant's own
-  tree. The ring node's input port budgets in `shift` miss hold by 0.010 ns
-  at slow when counted from the flat mean arrival. The quadrant's starting
-  utilization is 55.8% against 53%, since the outline stayed frozen when
-  the FIFOs doubled.
+  at slow is 0.810 ns against 0.6 ns, most of it inside the quadrant's own
+  tree. Counted from the flat mean arrival, the ring node's input port
+  budgets in `shift` miss hold by 0.088 ns at slow and 0.009 ns at fast,
+  and `scan_out[7]`'s output budget in `func` misses setup by 0.011 ns at
+  slow; the top's own sign-off run, which counts from its own registers,
+  meets them. The quadrant's starting utilization is 55.8% against 53%,
+  since the outline stayed frozen when the FIFOs doubled.
 
 **RTL freeze.** The RTL is frozen at the commit that declares this, with the
 quadrant's outline fixed at a die of 2,035.68 x 1,020.60 um and a core of
@@ -67,33 +66,33 @@ or a failing test.
 
 ## Targets and results
 
-Figures are from release-4 (`runs/release-4.rst`): `make signoff
-SIGNOFF_RECORD=--record` from a clean checkout of commit `4b01348`, on the
-quadrant's q-eco-12 and on top-p2 (top-p's routed layout with the clock
-ECO and its timing ECO). Its runs are the quadrant's whole run signoff-9,
-the top's whole run top-signoff-6, flat-8, idle-power-9 and latchup-4.
-Older figures name their run.
+Figures are from release-6 (`runs/release-6.rst`): `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit `fdef308`. Its
+runs are the quadrant's whole run signoff-11, the top's whole run
+top-signoff-7, flat-9, ant-q-2, ant-t-1, latchup-5 and the scan flushes
+of its netlists. The idle-power step of release-6 had not ended when this was written; the power figures are release-4's (idle-power-9, on the layouts before the antenna diodes). Older figures name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.037 ns | signoff-9 |
-| Quadrant hold, every corner | 0 ns | +0.025 ns (fast) | signoff-9 |
-| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.036 ns, hold +0.069 ns | top-signoff-6 |
-| Quadrant size | 36,000 cells, 1.5 times allowed | 45,435 logic cells | signoff-9 |
-| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-9, top-signoff-6 |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.057 ns | signoff-11 |
+| Quadrant hold, every corner | 0 ns | +0.031 ns | signoff-11 |
+| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.074 ns, hold +0.051 ns | top-signoff-7 |
+| Quadrant size | 36,000 cells, 1.5 times allowed | 45,435 logic cells | signoff-11 |
+| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-11, top-signoff-7 |
 | Quadrant starting utilization | 53% | 55.8% (not met: the outline frozen for depth 8 holds the depth-16 FIFOs) | q-place-6, floorplan check of `8814029` |
-| Sustained throughput | no loss at 50% lane occupancy, each lane carrying a timestamp at each `clk_tdc` edge with probability 1/2, independently of the other lanes and edges, with bins uniform within the windows | `lane_occupancy_pct` 50 (655,182 of 1,310,720 lane-edges, 49.99%, printed to a whole percent), `lost_timestamps` 0 | signoff-9, top-signoff-6 (`test=workload`); wl-1 for other seeds |
-| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-9, top-signoff-6 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all and 90% in control logic, top 96.7% and 95% | signoff-9, top-signoff-6 |
-| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.772 ns at slow (not met), 0.358 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.080, 0.005, 0.396 ns; the quadrant alone 0.664 ns (sign-off's `clock_skew_ns` figure, which its checks do not bound) | flat-8, signoff-9 |
-| Insertion delay | 5.1 ns | 4.562 ns at slow (flat) | flat-8 |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.169 to 0.198 ns, fast 0.070 to 0.125 ns | flat-8 |
-| Flat timing, both modes | 0 ns | `func` met (setup +0.036 ns at slow, hold +0.025 ns at fast); `shift` hold -0.010 ns at slow on the ring node's inputs (not met), +0.025 ns at fast | flat-8 |
-| Idle standard-cell power | 15% of full load | 3.54% (6.296 mW idle against 178.025 mW at full load, typical corner, SRAMs apart); the replay's outputs equal the RTL's in all 106,305 samples | idle-power-9 |
-| Flops behind clock gates | 90% | 99.5% (27,502 of 27,639) | idle-power-9 |
-| Static IR drop | 2% quadrant, 1% top | quadrant 0.039%, top 0.080% | signoff-9, top-signoff-6 |
-| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-9, top-signoff-6, top-signoff-2, latchup-4 |
-| Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-4's scan flushes on q-eco-12 and top-p2 |
+| Sustained throughput | no loss at 50% lane occupancy, each lane carrying a timestamp at each `clk_tdc` edge with probability 1/2, independently of the other lanes and edges, with bins uniform within the windows | `lane_occupancy_pct` 50, `lost_timestamps` 0 | signoff-11, top-signoff-7 (`test=workload`); wl-1 for other seeds |
+| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-11, top-signoff-7 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all and 90% in control logic, top 96.7% and 95% | signoff-11, top-signoff-7 |
+| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.810 ns at slow (not met), 0.391 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.065, 0.008, 0.400 ns at slow | flat-9 |
+| Insertion delay | 5.1 ns | 4.521 ns at slow (flat) | flat-9 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.162 to 0.191 ns, fast 0.077 to 0.127 ns | flat-9 |
+| Flat timing, both modes | 0 ns | `func`: setup -0.011 ns at slow on the `scan_out[7]` output budget (not met), hold +0.031 ns at fast; `shift`: hold -0.088 ns at slow and -0.009 ns at fast on the ring node's inputs (not met) | flat-9 |
+| Idle standard-cell power | 15% of full load | 3.54% (6.296 mW idle against 178.025 mW at full load, typical corner, SRAMs apart), on release-4's layouts | idle-power-9 |
+| Flops behind clock gates | 90% | 99.5% (27,502 of 27,639), on release-4's layouts | idle-power-9 |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.038%, top 0.078% | signoff-11, top-signoff-7 |
+| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-11, top-signoff-7, top-signoff-2, latchup-5 |
+| Antenna ratios on the GDS, with the blocks' own metal and gates | 200 (the kit's cumulative limit) | quadrant 0 markers; top not finished in release-6 | ant-q-2, ant-t-1 |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-6's scan flushes |
 
 ## Tools
 
@@ -123,7 +122,7 @@ Other targets:
 | `make function` | testbench through `signoff`, both levels |
 | `make quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-final` | the quadrant flow, stage by stage |
 | `make -C flow quadrant-cts QUADRANT_CLOCK_BALANCE=1 BUILD_DIR=DIR` | the quadrant's trial clock tree, not signed off, in a build folder DIR of its own that holds a copy of `build/flow` (in `build/flow` it would replace the signed-off tree); its recorded runs (q-cts-5 to q-eco-11) are of commit `014f437`, at `LANE_FIFO_DEPTH` 8 |
-| `make quadrant-eco` | timing ECO on the routed quadrant in two rounds (variants `eco1` and `eco`), each against sign-off's parasitics of the database before it; clock buffers over the fanout limit are cloned |
+| `make quadrant-eco` | timing ECO on the routed quadrant in three rounds (variants `eco1`, `eco2` and `eco`), each against sign-off's parasitics of the database before it; clock buffers over the fanout limit are cloned, and the antenna repair works to 90% of the kit's cumulative ratios |
 | `make quadrant-signoff`, `quadrant-eco-parasitics`, `quadrant-views` | the quadrant's whole sign-off run; parasitics of the ECO'd layout, then its LEF and Liberty, one corner a session |
 | `make top-final`, `top-eco`, `top-signoff` | the top flow on the routed quadrant's views (`make quadrant-views`) to GDS, its ECO (the `clk_rd` gate's clock moved one hub-tap buffer earlier, then timing against sign-off's parasitics), and its sign-off run |
 | `make quadrant-pictures` | pictures of the ECO'd quadrant and of its clock nets |
@@ -132,7 +131,7 @@ Other targets:
 | `make flat-timing`, `crossing-skew` | flat timing of both levels, and insertion, skew and crossing skew |
 | `make idle-power` | standard-cell power idle against full load, and the share of gated flops |
 | `make latchup-top` | the kit's LU.c and LU.c1 on the top's own cells, in windows, in place of the extra DRC rules' part that does not finish on the whole die |
-| `make antenna-quadrant`, `antenna-top` | each level's antenna ratios in its final GDS, with the banks' and quadrants' own metal and gates, a driver or diode counted only from the metal that joins it (a stricter copy of the kit's antenna deck, written at run time) |
+| `make antenna-quadrant`, `antenna-top` | each level's antenna ratios in its final GDS, with the banks' and quadrants' own metal and gates, a driver or diode counted only from the metal that joins it (a stricter copy of the kit's antenna deck, written at run time); fails on any ratio over the kit's limit |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, clock insertion and the two reports of both levels, with a manifest, in `build/handoff` |
 | `make early` | `signoff run --early` on both levels |
 | `make model` | Murphi models of the bank pipeline and the lane arbitration |
@@ -168,11 +167,12 @@ when the contents of its inputs change.
 
 ## Open items
 
-Every open item after release-4, each in `signoff/pending` with its figure
+Every open item after release-6, each in `signoff/pending` with its figure
 where it is a target:
 
-- Flat `clk_tdc` skew at slow is 0.772 ns against 0.6 ns (flat-8); the
-  quadrant alone spreads 0.664 ns by sign-off's own figure. What limits it
+- Flat `clk_tdc` skew at slow is 0.810 ns against 0.6 ns (flat-9; 0.772 ns
+  in flat-8, before the antenna diodes); the quadrant alone spreads
+  0.713 ns by sign-off's own figure (signoff-11). What limits it
   (`runs/release-1.rst`): the tree builder leaves the quadrant's gated
   subtrees 7 to 11 stages deep, the repairs after it (the ECO's clone on
   the bank history gates, the long-leaf split) add up to 0.3 ns on some
@@ -183,11 +183,33 @@ where it is a target:
   clock-tree stage but 0.517 ns routed, since long clock wires came out up
   to 0.34 ns off the placement estimate, and missed setup by 0.918 ns. It
   stays behind `QUADRANT_CLOCK_BALANCE=1`, off by default.
-- Flat timing (flat-8): `shift` hold -0.010 ns at slow on the ring node's
-  input ports (`ring_in_data[4]` to `[7]`). It is a port budget: flat, it
-  counts from the mean clock arrival of all registers, the quadrants'
-  included, earlier at slow than in the top's own sign-off run, where the
-  same paths meet. `func` meets at both corners.
+- Flat timing (flat-9): `shift` hold -0.088 ns at slow (TNS -0.173 ns) and
+  -0.009 ns at fast on the ring node's input ports (`ring_in_data[4]` and
+  `[5]` into `u_ring_node/in_data`), and `func` setup -0.011 ns at slow on
+  the output budget of `scan_out[7]` (from `u_config_stage/cfg_req[3]`).
+  They are port budgets: flat, each counts from the register nearest the
+  mean clock arrival of all registers, the quadrants' included, and in the
+  top's own sign-off run, which counts from its own registers, the same
+  paths meet (`scan_out[7]` +0.148 ns in top-signoff-7). Only the `shift`
+  slow hold part is listed for `make signoff`, so flat-9's step fails
+  there. In flat-8 (release-4) only the `shift` slow hold missed, by
+  0.010 ns; both levels were laid out anew in release-6.
+- Antennas. The GDS antenna check counts each metal's area towards a gate
+  only until a diode or driver is joined through that metal or a lower
+  one, and reads the SRAMs' and quadrants' own metal and gates; it fails
+  at the kit's limit of 200, although the kit's guidance lets a ratio up
+  to 220 stand. In release-6 the quadrant's GDS passes (ant-q-2); the top's check had not ended when this was written. Its weaknesses: the diodes beside the banks'
+  inputs lie up to about 80 um from their pins, since the banks keep
+  12 um free of cells along their pin edge and legalizing pushes the
+  diodes further; putting them inside that strip, under each pin, was not
+  tried. A diode beside a gate that a block drives counts within 15 um
+  only, so each ECO round adds 3 to 11 such diodes again, and the top's
+  ECO added 213 (release-6). The router's own check leaves out the Metal1
+  of a cell's pin, which the ECO's repair covers by working to 90% of the
+  kit's limits, and `repair_antennas -ratio_margin` does nothing on a
+  routed database. The block's LEF carries no antenna figures on its pins,
+  so the chip must check its wires into the block on the merged GDS
+  (`doc/integration.rst`, section Antennas).
 - The quadrant's starting utilization is 55.8% against 53% (q-place-6). The
   outline was sized for 53.2% at `LANE_FIFO_DEPTH` 8 and stayed frozen
   when the depth became the planned 16. The floorplan check reports the
