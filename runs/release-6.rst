@@ -123,3 +123,7 @@ before it):
    * - scan-flush-top
      -
      - 8 chains of 3,430 to 3,603 flops (27,639), 2,041 s in Icarus
+   * - antenna-top
+     - ant-t-1
+     - ``PASS hze_top, 0 markers in 26 cumulative metal and via rules``,
+       2,258 s on 4 threads, on the top's GDS with the quadrants merged in

@@ -965,7 +965,7 @@ and are estimates.
      - 
    * - top-r, top-signoff-7
      - ``fdef308``
-     - release-6: the top flow anew on signoff-11's views, with its ECO; SIGNOFF PASS, 30 checks, extra DRC rules left out, figures recorded
+     - release-6: the top flow anew on signoff-11's views, with its ECO; SIGNOFF PASS, 30 checks, extra DRC rules left out, figures recorded; the GDS antenna check (ant-t-1) passes with 0 markers
      - +0.074
      - 0
      - +0.051

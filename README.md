@@ -46,8 +46,8 @@ three rounds, and its antenna repair works to 90% of the kit's limits.
   project's stand-in, `make latchup-top`, runs the kit's LU.c and LU.c1
   on the top's own cells in windows and finds no marker (latchup-5). This
   stays open as the `tool:` row `hze_top:drc` in `signoff/pending`.
-  The top's GDS antenna check (ant-t-1) had not ended when this was written.
-- `make signoff` had not ended when this was written: its idle-power step and the top's GDS antenna check were still running. Its flat-timing step fails on two parts that `signoff/pending` does not list (`func slow setup slack`, `shift fast hold slack`), so it cannot end with status 0.
+  The top's GDS antenna check, with the quadrants' and SRAMs' own metal and gates, passes with 0 markers (ant-t-1).
+- `make signoff` had not ended when this was written: its idle-power step was still running. Its flat-timing step fails on two parts that `signoff/pending` does not list (`func slow setup slack`, `shift fast hold slack`), so it cannot end with status 0.
 - Not met, each in `signoff/pending` with its figure: flat `clk_tdc` skew
   at slow is 0.810 ns against 0.6 ns, most of it inside the quadrant's own
   tree. Counted from the flat mean arrival, the ring node's input port
@@ -91,7 +91,7 @@ of its netlists. The idle-power step of release-6 had not ended when this was wr
 | Flops behind clock gates | 90% | 99.5% (27,502 of 27,639), on release-4's layouts | idle-power-9 |
 | Static IR drop | 2% quadrant, 1% top | quadrant 0.038%, top 0.078% | signoff-11, top-signoff-7 |
 | DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-11, top-signoff-7, top-signoff-2, latchup-5 |
-| Antenna ratios on the GDS, with the blocks' own metal and gates | 200 (the kit's cumulative limit) | quadrant 0 markers; top not finished in release-6 | ant-q-2, ant-t-1 |
+| Antenna ratios on the GDS, with the blocks' own metal and gates | 200 (the kit's cumulative limit) | quadrant 0 markers; top 0 markers | ant-q-2, ant-t-1 |
 | Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-6's scan flushes |
 
 ## Tools
@@ -198,7 +198,7 @@ where it is a target:
   only until a diode or driver is joined through that metal or a lower
   one, and reads the SRAMs' and quadrants' own metal and gates; it fails
   at the kit's limit of 200, although the kit's guidance lets a ratio up
-  to 220 stand. In release-6 the quadrant's GDS passes (ant-q-2); the top's check had not ended when this was written. Its weaknesses: the diodes beside the banks'
+  to 220 stand. In release-6 both levels' GDS pass, with 0 markers (ant-q-2, ant-t-1). Its weaknesses: the diodes beside the banks'
   inputs lie up to about 80 um from their pins, since the banks keep
   12 um free of cells along their pin edge and legalizing pushes the
   diodes further; putting them inside that strip, under each pin, was not
