@@ -127,3 +127,9 @@ before it):
      - ant-t-1
      - ``PASS hze_top, 0 markers in 26 cumulative metal and via rules``,
        2,258 s on 4 threads, on the top's GDS with the quadrants merged in
+
+After release-6's steps had written ``runs/signoff.csv``, ``signoff run
+--release`` of each level from the same checkout, with the lock beside it:
+release-q-6 gave ``SIGNOFF PASS hze_quadrant: 30 passed`` and release-t-6
+``SIGNOFF PASS hze_top: 31 passed``, ``lock`` and ``record`` passing in
+both.

@@ -983,6 +983,26 @@ and are estimates.
      - 0
      - 
      - 
+   * - release-q-6
+     - ``fdef308``
+     - ``signoff run --release`` of the quadrant after release-6's ``make signoff``, with its ``runs/signoff.csv`` and the lock beside the checkout; SIGNOFF PASS, 30 checks pass, ``lock`` and ``record`` among them
+     - +0.057
+     - 0
+     - +0.031
+     - 0
+     - clean (extra rules and LVS)
+     - 
+     - 
+   * - release-t-6
+     - ``fdef308``
+     - ``signoff run --release`` of the top after release-6's ``make signoff``, the same way; SIGNOFF PASS, 31 checks pass, ``lock`` and ``record`` among them
+     - +0.074
+     - 0
+     - +0.051
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.

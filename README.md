@@ -38,8 +38,11 @@ three rounds, and its antenna repair works to 90% of the kit's limits.
   pass, DRC with the kit's extra rules, LVS, timing at every corner in
   both modes, gate-level simulation and mutants among them; `lock` was not
   applicable, since that checkout had no lock beside it). The GDS antenna
-  check passes with 0 markers (ant-q-2).
-- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-7 (30 checks).
+  check passes with 0 markers (ant-q-2). `signoff run --release` from the
+  same checkout, with the lock beside it, gave `SIGNOFF PASS` with 30
+  checks, `lock` and `record` among them (release-q-6).
+- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-7 (30 checks),
+  and under the release bars with 31 (release-t-6).
   Its runs leave out the kit's extra DRC rules, as the tool allows above
   10,000 cells and as its release bars do, because their LU.c part has
   never finished on the top's die (360 min in top-signoff-2). The
