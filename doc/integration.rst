@@ -341,8 +341,9 @@ gates inside the SRAMs and quadrants, counting a driver or diode only from
 the metal that joins it, and fail at the kit's limit of 200.
 
 The block's LEF states no antenna figures on its pins (no
-``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``): ``write_abstract_lef`` writes
-none. The chip's router therefore sees no gate behind the block's inputs,
+``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``): the quadrant's LEF of
+release-6, from ``write_abstract_lef``, carries none, and the top's LEF is
+written by the same command (not read for this in release-6). The chip's router therefore sees no gate behind the block's inputs,
 and no diode is placed at the block's own ports for the chip's wires (the
 router's repair adds one only where its check finds a fault inside the
 block). The chip must check the
@@ -423,8 +424,10 @@ Open items
   0.3 ns at both corners.
 * The quadrant's starting utilization is 55.8% against 53%, in the outline
   frozen before its lane FIFOs went from 8 to 16 entries.
-* The top's timing views are written from top-signoff-7's parasitics of
-  top-r's layout (handoff-6).
+* ``make handoff`` writes the top's timing views from top-signoff-7's
+  parasitics of top-r's layout. Release-6 was stopped in its idle-power
+  step, before its hand-off step ran, so no hand-off set of these layouts
+  has been collected yet.
 * The top's Liberty views have no timing arcs on ``res_*``, ``res_ready``,
   ``win_data`` and ``win_valid``. ``write_timing_model`` relates arcs to the
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the

@@ -133,3 +133,8 @@ After release-6's steps had written ``runs/signoff.csv``, ``signoff run
 release-q-6 gave ``SIGNOFF PASS hze_quadrant: 30 passed`` and release-t-6
 ``SIGNOFF PASS hze_top: 31 passed``, ``lock`` and ``record`` passing in
 both.
+
+The idle-power step had replayed for 91 minutes, past the 87 of
+idle-power-9, when the run was stopped, so release-6 has no power figures
+and never reached its results and hand-off steps. Its step logs show the
+gated share unchanged, 99.5% (27,502 of 27,639 flops).

@@ -50,7 +50,7 @@ three rounds, and its antenna repair works to 90% of the kit's limits.
   on the top's own cells in windows and finds no marker (latchup-5). This
   stays open as the `tool:` row `hze_top:drc` in `signoff/pending`.
   The top's GDS antenna check, with the quadrants' and SRAMs' own metal and gates, passes with 0 markers (ant-t-1).
-- `make signoff` had not ended when this was written: its idle-power step was still running. Its flat-timing step fails on two parts that `signoff/pending` does not list (`func slow setup slack`, `shift fast hold slack`), so it cannot end with status 0.
+- `make signoff` of release-6 was stopped in its idle-power step (still replaying after 90 min), so neither that step's power figures nor its hand-off step (`make handoff`) were reached. Its flat-timing step fails on two parts that `signoff/pending` does not list (`func slow setup slack`, `shift fast hold slack`), so it cannot end with status 0.
 - Not met, each in `signoff/pending` with its figure: flat `clk_tdc` skew
   at slow is 0.810 ns against 0.6 ns, most of it inside the quadrant's own
   tree. Counted from the flat mean arrival, the ring node's input port
@@ -73,7 +73,7 @@ Figures are from release-6 (`runs/release-6.rst`): `make signoff
 SIGNOFF_RECORD=--record` from a clean checkout of commit `fdef308`. Its
 runs are the quadrant's whole run signoff-11, the top's whole run
 top-signoff-7, flat-9, ant-q-2, ant-t-1, latchup-5 and the scan flushes
-of its netlists. The idle-power step of release-6 had not ended when this was written; the power figures are release-4's (idle-power-9, on the layouts before the antenna diodes). Older figures name their run.
+of its netlists. Release-6 was stopped in its idle-power step, before its power figures and its hand-off; the power figures are release-4's (idle-power-9, on the layouts before the antenna diodes). Older figures name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
