@@ -11,11 +11,11 @@ results and scan outputs on the east edge. It has one supply, ``VDD`` and
 ``VSS``, on TopMetal2.
 
 Figures below name the run that made them, as listed in *Runs*. Layout
-figures are from release-6 (the top's top-r and the quadrant after its
-three ECO rounds, signed off in top-signoff-7 and signoff-11) where no
+figures are from release-7 (the top's top-s and the quadrant after its
+three ECO rounds, signed off in top-signoff-8 and signoff-12) where no
 other run is named.
 Pin positions were read from top-e; the top's pin and floorplan scripts
-have not changed since. Both levels give ``SIGNOFF PASS`` in release-6, but
+have not changed since. Both levels give ``SIGNOFF PASS`` in release-7, but
 the design is not signed off: the open items, the requirements not yet met
 among them, are listed at the end.
 
@@ -152,7 +152,7 @@ Clocks
 Every register of both levels sits within one insertion window from the
 ``clk_tdc`` pin, under the specification's 5.1 ns. The neighbours that share
 the clock root must balance their own port registers to the same arrival.
-The crossing-skew report on release-6's layouts (flat-9, functional mode)
+The crossing-skew report on release-7's layouts (flat-10, functional mode)
 gives these arrivals from the block's clock pins, earliest to latest, in
 ns:
 
@@ -184,7 +184,7 @@ The skew between ``clk_tdc`` and each divided clock at their crossing
 registers is at most 0.191 ns at the slow corner and 0.127 ns at the fast
 corner, within the specification's 0.3 ns. The ``clk_tdc`` skew over all
 its registers is 0.810 ns at the slow corner against 0.6 ns, since the
-quadrant's own registers spread over 0.713 ns (signoff-11); at the fast
+quadrant's own registers spread over 0.713 ns (signoff-12); at the fast
 corner it is 0.391 ns. ``hze_top_clock_insertion.rpt`` of the hand-off gives the same
 figures by quadrant and for ``scan_clk`` in ``shift``.
 
@@ -243,8 +243,8 @@ roots select ``scan_clk``, and every clock gate is held open, the divided
 clocks' and the root gates included. Every flop then shifts on ``scan_clk`` at
 25 MHz, with ``scan_en`` high. The block has 8 chains. Chain ``k`` runs from
 ``scan_in[k]`` through chain ``k`` of each quadrant, west to east, and then
-through the top's own flops to ``scan_out[k]``. The scan flush of top-r's final netlist (with
-release-6's quadrants) shifts cleanly through all of them:
+through the top's own flops to ``scan_out[k]``. The scan flush of top-s's final netlist (with
+release-7's quadrants) shifts cleanly through all of them:
 
 .. list-table::
    :header-rows: 1
@@ -299,25 +299,25 @@ its budget for the die.
    * - static IR drop, quadrant
      - 2%
      - 0.038%
-     - signoff-11
+     - signoff-12
    * - static IR drop, top
      - 1%
      - 0.078%
-     - top-signoff-7
+     - top-signoff-8
    * - standard-cell power at full load (typical corner)
      -
-     - 178.025 mW
-     - idle-power-9
+     - 178.597 mW
+     - idle-power-10
    * - standard-cell power between frames
      - 15% of full load
-     - 6.296 mW, 3.54%
-     - idle-power-9
+     - 6.280 mW, 3.52%
+     - idle-power-10
    * - flops behind a clock gate
      - 90%
      - 99.5% (27,502 of 27,639)
-     - idle-power-9
+     - idle-power-10
 
-idle-power-9 reads the final netlists of both levels, clock trees included,
+idle-power-10 reads the final netlists of both levels, clock trees included,
 with their typical-corner parasitics, and replays into them the port
 stimulus of the testbench's workload run, whose outputs it compares with the
 RTL's (all 106,305 samples equal). Full load is a window of 1,024
@@ -341,9 +341,9 @@ gates inside the SRAMs and quadrants, counting a driver or diode only from
 the metal that joins it, and fail at the kit's limit of 200.
 
 The block's LEF states no antenna figures on its pins (no
-``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``): the quadrant's LEF of
-release-6, from ``write_abstract_lef``, carries none, and the top's LEF is
-written by the same command (not read for this in release-6). The chip's router therefore sees no gate behind the block's inputs,
+``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``): the quadrant's and the top's LEFs of
+release-7's hand-off, both from ``write_abstract_lef``, carry none (read
+in handoff-6). The chip's router therefore sees no gate behind the block's inputs,
 and no diode is placed at the block's own ports for the chip's wires (the
 router's repair adds one only where its check finds a fault inside the
 block). The chip must check the
@@ -410,24 +410,24 @@ Open items
 ----------
 
 * The design is not signed off. Both levels give ``SIGNOFF PASS`` in
-  release-6, a ``make signoff`` from a clean checkout (signoff-11,
-  top-signoff-7), but the requirements below stay missed. The top's runs leave out the kit's extra DRC rules,
+  release-7, a ``make signoff`` from a clean checkout (signoff-12,
+  top-signoff-8), but the requirements below stay missed. The top's runs leave out the kit's extra DRC rules,
   whose LU.c part never finished on its die. A stand-in check runs the
   kit's LU.c and LU.c1 on the top's own cells in windows and finds no
-  marker (latchup-5). This stays open as a ``tool:`` row. The quadrants
+  marker (latchup-6). This stays open as a ``tool:`` row. The quadrants
   pass every extra rule in their own runs.
 * Not met: the flat checks leave ``clk_tdc`` skew at 0.810 ns against
   0.6 ns at the slow corner. The port budgets on the ring node's inputs
   (``shift`` hold -0.088 ns at slow and -0.009 ns at fast) and on
   ``scan_out[7]`` (``func`` setup -0.011 ns at slow) come out short when
-  counted from the flat mean arrival (flat-9). Every crossing is within
+  counted from the flat mean arrival (flat-10). Every crossing is within
   0.3 ns at both corners.
 * The quadrant's starting utilization is 55.8% against 53%, in the outline
   frozen before its lane FIFOs went from 8 to 16 entries.
-* ``make handoff`` writes the top's timing views from top-signoff-7's
-  parasitics of top-r's layout. Release-6 was stopped in its idle-power
-  step, before its hand-off step ran, so no hand-off set of these layouts
-  has been collected yet.
+* The flat-timing step of ``make signoff`` fails on the ``func`` slow
+  setup and ``shift`` fast hold parts above, so ``make signoff`` ends with
+  status 1 and the hand-off manifest of release-7 (handoff-6, commit
+  ``46c65cd``, clean) records that step as failed.
 * The top's Liberty views have no timing arcs on ``res_*``, ``res_ready``,
   ``win_data`` and ``win_valid``. ``write_timing_model`` relates arcs to the
   block's clock pins only, and ``clk_rd`` and ``clk_arr`` are made inside the

@@ -1003,6 +1003,56 @@ and are estimates.
      - clean (main rules and LVS)
      - 
      - 
+   * - signoff-12, ant-q-3
+     - ``46c65cd``
+     - release-7: the quadrant from an empty build folder, its final database equal to signoff-11's; SIGNOFF PASS, 29 checks (``lock`` among them), figures recorded; the GDS antenna check passes with 0 markers
+     - +0.057
+     - 0
+     - +0.031
+     - 0
+     - clean (extra rules and LVS)
+     - 45,435
+     - 
+   * - top-s, top-signoff-8
+     - ``46c65cd``
+     - release-7: the top flow and its ECO on signoff-12's views, its final database equal to top-r's; SIGNOFF PASS, 30 checks, extra DRC rules left out, figures recorded; the GDS antenna check (ant-t-2) passes with 0 markers
+     - +0.074
+     - 0
+     - +0.051
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
+   * - flat-10, latchup-6, idle-power-10
+     - ``46c65cd``
+     - release-7: flat timing and clocks on signoff-12's and top-signoff-8's netlists and parasitics (``clk_tdc`` skew 0.810 ns at slow; crossings 0.162 to 0.191 ns at slow, 0.077 to 0.127 ns at fast; ``func`` setup -0.011 ns at slow on ``scan_out[7]``; ``shift`` hold -0.088 ns at slow and -0.009 ns at fast on the ring node's inputs); the top's LU.c stand-in, 0 markers; idle power 3.52% of full load (6.280 against 178.597 mW) and 99.5% of flops gated, the replay equal to the RTL
+     - -0.011 (func, slow)
+     - -0.011
+     - -0.088 (shift, slow)
+     - 
+     - 0
+     - 
+     - 
+   * - release-q-7
+     - ``46c65cd``
+     - ``signoff run --release`` of the quadrant after release-7's ``make signoff``, with the lock beside the checkout; SIGNOFF PASS, 30 checks pass, ``lock`` and ``record`` among them
+     - +0.057
+     - 0
+     - +0.031
+     - 0
+     - clean (extra rules and LVS)
+     - 
+     - 
+   * - release-t-7
+     - ``46c65cd``
+     - ``signoff run --release`` of the top after release-7's ``make signoff``, the same way; SIGNOFF PASS, 31 checks pass, ``lock`` and ``record`` among them
+     - +0.074
+     - 0
+     - +0.051
+     - 0
+     - clean (main rules and LVS)
+     - 
+     - 
 
 Logic area is after scan replacement and placement. Synthesis areas in
 q-synth are before scan replacement.
@@ -1038,3 +1088,4 @@ Records
    release-4
    release-5
    release-6
+   release-7

@@ -13,44 +13,56 @@ register-ring node.
 
 ![Routed quadrant](runs/hze_quadrant_routed.png)
 
-*The routed quadrant at `LANE_FIFO_DEPTH` 16 after its three ECO rounds (release-6, signed off in signoff-11): two SRAMs along the
+*The routed quadrant at `LANE_FIFO_DEPTH` 16 after its three ECO rounds (signed off in signoff-12, release-7): two SRAMs along the
 north edge with pins facing south, two mirrored along the south edge, the
 logic band between them under the TopMetal1 supply straps, and every pin in
-the north gap. Its clock nets are in `runs/hze_quadrant_clock.png` (also
-release-6), the routed top in `runs/hze_top_routed.png` and its clock
-structure along its strip in `runs/hze_top_clock.png` (top-r, release-6).*
+the north gap. Its clock nets are in `runs/hze_quadrant_clock.png`, the routed
+top in `runs/hze_top_routed.png` and its clock structure along its strip in
+`runs/hze_top_clock.png`. The pictures were drawn from release-6's final
+databases, which release-7 rebuilt equal to the bit (SHA-1 of each level's
+`6_final.odb`).*
 
 **Status: not signed off.** Both levels give `SIGNOFF PASS` from the
-sign-off command in release-6, but the design still misses requirements:
+sign-off command in release-7, but the design still misses requirements:
 the flat `clk_tdc` skew, port budgets counted flat (the ring node's inputs
 in `shift` at both corners, and `scan_out[7]` in `func` at slow), and the
 quadrant's starting utilization; and the sign-off command cannot finish the
 kit's extra DRC rules on the top's die (a `tool:` row). The figures come
-from release-6: one `make signoff SIGNOFF_RECORD=--record` from a clean
-checkout of commit `fdef308`, described in `runs/release-6.rst`. Since
-release-4 every input of an SRAM and of a quadrant, and every gate that
-their outputs drive, has an antenna diode, and the project's own antenna
+from release-7: one `make signoff SIGNOFF_RECORD=--record` from a clean
+checkout of commit `46c65cd` in an empty build folder, run to its end,
+described in `runs/release-7.rst`. Every input of an SRAM and of a
+quadrant, and every gate that their outputs drive, has an antenna diode,
+and the project's own antenna
 check reads each level's GDS with the blocks' own metal and gates
 (`make antenna-quadrant`, `make antenna-top`). The quadrant's ECO runs
 three rounds, and its antenna repair works to 90% of the kit's limits.
 
-- `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-11 (28 checks
-  pass, DRC with the kit's extra rules, LVS, timing at every corner in
-  both modes, gate-level simulation and mutants among them; `lock` was not
-  applicable, since that checkout had no lock beside it). The GDS antenna
-  check passes with 0 markers (ant-q-2). `signoff run --release` from the
-  same checkout, with the lock beside it, gave `SIGNOFF PASS` with 30
-  checks, `lock` and `record` among them (release-q-6).
-- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-7 (30 checks),
-  and under the release bars with 31 (release-t-6).
+- `hze_quadrant`: `SIGNOFF PASS` in its whole run signoff-12 (29 checks
+  pass, `lock`, DRC with the kit's extra rules, LVS, timing at every
+  corner in both modes, gate-level simulation and mutants among them;
+  `record` is not compared in a `--record` run). The GDS antenna check
+  passes with 0 markers (ant-q-3). `signoff run --release` from the same
+  checkout, after the release run had written `runs/signoff.csv`, gave
+  `SIGNOFF PASS` with 30 checks, `lock` and `record` among them
+  (release-q-7).
+- `hze_top`: `SIGNOFF PASS` in its whole run top-signoff-8 (30 checks),
+  and under the release bars with 31, `lock` and `record` among them
+  (release-t-7).
   Its runs leave out the kit's extra DRC rules, as the tool allows above
   10,000 cells and as its release bars do, because their LU.c part has
   never finished on the top's die (360 min in top-signoff-2). The
   project's stand-in, `make latchup-top`, runs the kit's LU.c and LU.c1
-  on the top's own cells in windows and finds no marker (latchup-5). This
+  on the top's own cells in windows and finds no marker (latchup-6). This
   stays open as the `tool:` row `hze_top:drc` in `signoff/pending`.
-  The top's GDS antenna check, with the quadrants' and SRAMs' own metal and gates, passes with 0 markers (ant-t-1).
-- `make signoff` of release-6 was stopped in its idle-power step (still replaying after 90 min), so neither that step's power figures nor its hand-off step (`make handoff`) were reached. Its flat-timing step fails on two parts that `signoff/pending` does not list (`func slow setup slack`, `shift fast hold slack`), so it cannot end with status 0.
+  The top's GDS antenna check, with the quadrants' and SRAMs' own metal and gates, passes with 0 markers (ant-t-2).
+- `make signoff` of release-7 ran every step to its end (6 h 7 min on
+  12 threads, its idle-power step 11,238 s of it), the hand-off included:
+  `make handoff` collected 42 files of both levels with their manifest.
+  The idle-power report passes (idle-power-10). `make signoff` ends with
+  status 1 because its flat-timing step fails on two parts that
+  `signoff/pending` does not list for it (`func slow setup slack` and
+  `shift fast hold slack`; the results table names only the first); every
+  other step passes or is listed.
 - Not met, each in `signoff/pending` with its figure: flat `clk_tdc` skew
   at slow is 0.810 ns against 0.6 ns, most of it inside the quadrant's own
   tree. Counted from the flat mean arrival, the ring node's input port
@@ -69,33 +81,33 @@ or a failing test.
 
 ## Targets and results
 
-Figures are from release-6 (`runs/release-6.rst`): `make signoff
-SIGNOFF_RECORD=--record` from a clean checkout of commit `fdef308`. Its
-runs are the quadrant's whole run signoff-11, the top's whole run
-top-signoff-7, flat-9, ant-q-2, ant-t-1, latchup-5 and the scan flushes
-of its netlists. Release-6 was stopped in its idle-power step, before its power figures and its hand-off; the power figures are release-4's (idle-power-9, on the layouts before the antenna diodes). Older figures name their run.
+Figures are from release-7 (`runs/release-7.rst`): `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit `46c65cd`. Its
+runs are the quadrant's whole run signoff-12, the top's whole run
+top-signoff-8, flat-10, idle-power-10, ant-q-3, ant-t-2, latchup-6 and the
+scan flushes of its netlists. Older figures name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.057 ns | signoff-11 |
-| Quadrant hold, every corner | 0 ns | +0.031 ns | signoff-11 |
-| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.074 ns, hold +0.051 ns | top-signoff-7 |
-| Quadrant size | 36,000 cells, 1.5 times allowed | 45,435 logic cells | signoff-11 |
-| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-11, top-signoff-7 |
+| Quadrant setup, slow corner, routed, extracted | 0 ns | +0.057 ns | signoff-12 |
+| Quadrant hold, every corner | 0 ns | +0.031 ns | signoff-12 |
+| Top setup and hold, both modes and corners | 0 ns | all 42 items met; setup +0.074 ns, hold +0.051 ns | top-signoff-8 |
+| Quadrant size | 36,000 cells, 1.5 times allowed | 45,435 logic cells | signoff-12 |
+| Die area (outline at RTL freeze) | quadrant 2,077,616 um2, top 10,031,346 um2 | 2,077,615 um2 and 10,031,346 um2 | signoff-12, top-signoff-8 |
 | Quadrant starting utilization | 53% | 55.8% (not met: the outline frozen for depth 8 holds the depth-16 FIFOs) | q-place-6, floorplan check of `8814029` |
-| Sustained throughput | no loss at 50% lane occupancy, each lane carrying a timestamp at each `clk_tdc` edge with probability 1/2, independently of the other lanes and edges, with bins uniform within the windows | `lane_occupancy_pct` 50, `lost_timestamps` 0 | signoff-11, top-signoff-7 (`test=workload`); wl-1 for other seeds |
-| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-11, top-signoff-7 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all and 90% in control logic, top 96.7% and 95% | signoff-11, top-signoff-7 |
-| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.810 ns at slow (not met), 0.391 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.065, 0.008, 0.400 ns at slow | flat-9 |
-| Insertion delay | 5.1 ns | 4.521 ns at slow (flat) | flat-9 |
-| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.162 to 0.191 ns, fast 0.077 to 0.127 ns | flat-9 |
-| Flat timing, both modes | 0 ns | `func`: setup -0.011 ns at slow on the `scan_out[7]` output budget (not met), hold +0.031 ns at fast; `shift`: hold -0.088 ns at slow and -0.009 ns at fast on the ring node's inputs (not met) | flat-9 |
-| Idle standard-cell power | 15% of full load | 3.54% (6.296 mW idle against 178.025 mW at full load, typical corner, SRAMs apart), on release-4's layouts | idle-power-9 |
-| Flops behind clock gates | 90% | 99.5% (27,502 of 27,639), on release-4's layouts | idle-power-9 |
-| Static IR drop | 2% quadrant, 1% top | quadrant 0.038%, top 0.078% | signoff-11, top-signoff-7 |
-| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-11, top-signoff-7, top-signoff-2, latchup-5 |
-| Antenna ratios on the GDS, with the blocks' own metal and gates | 200 (the kit's cumulative limit) | quadrant 0 markers; top 0 markers | ant-q-2, ant-t-1 |
-| Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-6's scan flushes |
+| Sustained throughput | no loss at 50% lane occupancy, each lane carrying a timestamp at each `clk_tdc` edge with probability 1/2, independently of the other lanes and edges, with bins uniform within the windows | `lane_occupancy_pct` 50, `lost_timestamps` 0 | signoff-12, top-signoff-8 (`test=workload`); wl-1 for other seeds |
+| Coverage | 90% of lines and branches | quadrant 99.78% / 99.72%, top 99.42% / 99.01% | signoff-12, top-signoff-8 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | quadrant 96.7% of all and 90% in control logic, top 96.7% and 95% | signoff-12, top-signoff-8 |
+| Skew within each domain | 0.6 ns | flat `clk_tdc` 0.810 ns at slow (not met), 0.391 ns at fast; `clk_rd`, `clk_arr`, `clk_ring` 0.065, 0.008, 0.400 ns at slow | flat-10 |
+| Insertion delay | 5.1 ns | 4.521 ns at slow (flat) | flat-10 |
+| Skew between `clk_tdc` and each divided clock at crossings | 0.3 ns, both corners | slow 0.162 to 0.191 ns, fast 0.077 to 0.127 ns | flat-10 |
+| Flat timing, both modes | 0 ns | `func`: setup -0.011 ns at slow on the `scan_out[7]` output budget (not met), hold +0.031 ns at fast; `shift`: hold -0.088 ns at slow and -0.009 ns at fast on the ring node's inputs (not met) | flat-10 |
+| Idle standard-cell power | 15% of full load | 3.52% (6.280 mW idle against 178.597 mW at full load, typical corner, SRAMs apart); the replay's outputs equal the RTL's in 106,305 of 106,305 samples | idle-power-10 |
+| Flops behind clock gates | 90% | 99.5% (27,502 of 27,639) | idle-power-10 |
+| Static IR drop | 2% quadrant, 1% top | quadrant 0.038%, top 0.078% | signoff-12, top-signoff-8 |
+| DRC and LVS | clean | quadrant DRC (main and extra rules) and LVS clean; top LVS and DRC main rules clean, extra rules left out (part 4, LU.c, timed out after 360 min in top-signoff-2, where parts 0, 1, 2, 3 and 5 had 0 markers); the stand-in LU.c and LU.c1 on the top's own cells 0 markers; a `tool:` row | signoff-12, top-signoff-8, top-signoff-2, latchup-6 |
+| Antenna ratios on the GDS, with the blocks' own metal and gates | 200 (the kit's cumulative limit) | quadrant 0 markers; top 0 markers | ant-q-3, ant-t-2 |
+| Scan chains | 8 per level, every flop | quadrant 8 chains of 823 and 824 flops (6,590); top 8 chains of 3,430 to 3,603 flops (27,639); both flushed | release-7's scan flushes |
 
 ## Tools
 
@@ -170,12 +182,12 @@ when the contents of its inputs change.
 
 ## Open items
 
-Every open item after release-6, each in `signoff/pending` with its figure
+Every open item after release-7, each in `signoff/pending` with its figure
 where it is a target:
 
-- Flat `clk_tdc` skew at slow is 0.810 ns against 0.6 ns (flat-9; 0.772 ns
+- Flat `clk_tdc` skew at slow is 0.810 ns against 0.6 ns (flat-10; 0.772 ns
   in flat-8, before the antenna diodes); the quadrant alone spreads
-  0.713 ns by sign-off's own figure (signoff-11). What limits it
+  0.713 ns by sign-off's own figure (signoff-12). What limits it
   (`runs/release-1.rst`): the tree builder leaves the quadrant's gated
   subtrees 7 to 11 stages deep, the repairs after it (the ECO's clone on
   the bank history gates, the long-leaf split) add up to 0.3 ns on some
@@ -186,28 +198,28 @@ where it is a target:
   clock-tree stage but 0.517 ns routed, since long clock wires came out up
   to 0.34 ns off the placement estimate, and missed setup by 0.918 ns. It
   stays behind `QUADRANT_CLOCK_BALANCE=1`, off by default.
-- Flat timing (flat-9): `shift` hold -0.088 ns at slow (TNS -0.173 ns) and
+- Flat timing (flat-10): `shift` hold -0.088 ns at slow (TNS -0.173 ns) and
   -0.009 ns at fast on the ring node's input ports (`ring_in_data[4]` and
   `[5]` into `u_ring_node/in_data`), and `func` setup -0.011 ns at slow on
   the output budget of `scan_out[7]` (from `u_config_stage/cfg_req[3]`).
   They are port budgets: flat, each counts from the register nearest the
   mean clock arrival of all registers, the quadrants' included, and in the
   top's own sign-off run, which counts from its own registers, the same
-  paths meet (`scan_out[7]` +0.148 ns in top-signoff-7). Only the `shift`
-  slow hold part is listed for `make signoff`, so flat-9's step fails
-  there. In flat-8 (release-4) only the `shift` slow hold missed, by
-  0.010 ns; both levels were laid out anew in release-6.
+  paths meet (`scan_out[7]` +0.148 ns in top-signoff-8). Only the `shift`
+  slow hold part is listed for `make signoff`, so its flat-timing step
+  fails on the other two. In flat-8 (release-4) only the `shift` slow hold
+  missed, by 0.010 ns, on the layouts before the antenna diodes.
 - Antennas. The GDS antenna check counts each metal's area towards a gate
   only until a diode or driver is joined through that metal or a lower
   one, and reads the SRAMs' and quadrants' own metal and gates; it fails
   at the kit's limit of 200, although the kit's guidance lets a ratio up
-  to 220 stand. In release-6 both levels' GDS pass, with 0 markers (ant-q-2, ant-t-1). Its weaknesses: the diodes beside the banks'
+  to 220 stand. Both levels' GDS pass, with 0 markers (ant-q-3, ant-t-2). Its weaknesses: the diodes beside the banks'
   inputs lie up to about 80 um from their pins, since the banks keep
   12 um free of cells along their pin edge and legalizing pushes the
   diodes further; putting them inside that strip, under each pin, was not
   tried. A diode beside a gate that a block drives counts within 15 um
   only, so each ECO round adds 3 to 11 such diodes again, and the top's
-  ECO added 213 (release-6). The router's own check leaves out the Metal1
+  ECO added 213 (release-7). The router's own check leaves out the Metal1
   of a cell's pin, which the ECO's repair covers by working to 90% of the
   kit's limits, and `repair_antennas -ratio_margin` does nothing on a
   routed database. The block's LEF carries no antenna figures on its pins,
@@ -224,7 +236,9 @@ where it is a target:
   top-signoff-1, nor in top-e or top-c. On a row of fill cells its time
   grows with the square of the row's length (lu-scale), and the top's rows
   run 8.2 mm. The top's runs now set `decks.extra_rules = false`, which the
-  tool notes on every run. In top-signoff-2, the extra rules' other parts
+  tool notes on every run. It was not tried again for release-7: the
+  sign-off command is still version 1.6d, under which it timed out, and
+  one more try needs over 360 min of the machine beside the release run. In top-signoff-2, the extra rules' other parts
   found no marker on this same layout. The quadrants pass every extra rule
   in their own runs, and the top's DRC reads them as black boxes. The
   stand-in `make latchup-top` runs the kit's own LU.c and LU.c1 text on the
@@ -265,6 +279,15 @@ where it is a target:
   by its net's name, and the comments on `DIVIDED_EARLY_STAGES` in
   `flow/hze_top/config.mk` and `clock.tcl` do not mention the ECO's extra
   buffer, since those files are hashed into the top's earlier stage keys.
+  The antenna loop of `flow/lib/eco.tcl` (`check_antennas`, then
+  `repair_antennas` and `detailed_route`, up to three rounds) has a twin in
+  `flow/hze_top/eco_clock.tcl`, which works at the kit's own limits; one
+  procedure should serve both. `db_iterm` in `flow/lib/eco.tcl` finds a pin
+  that the timer prints by rebuilding its name, a second time with the
+  instance's brackets escaped, where resolving it through the timer's own
+  pin object would not depend on how names are escaped. Each of the three
+  ECO rounds has its own target, stage key and parasitics step in both
+  Makefiles, where one round definition applied to each variant would do.
 - Known weaknesses of the checks and the bench: `scripts/idle_power.py`
   and `scripts/scan_flush.py` each write their own copy of the kit's cell
   models with a clock-to-output delay on the flops, one on the flop and
@@ -273,3 +296,7 @@ where it is a target:
   resets 150 ns after its clocks start, a case that the integration notes'
   400 ns rule leaves out, and no run starts exactly at that rule. The
   workload's occupancy figure is rounded to a whole percent.
+  `scripts/signoff_results.py` names only the first failed part of a step
+  that is not listed in `signoff/pending`, so `results.tsv` and the
+  hand-off manifest of release-7 name `func slow setup slack` and not
+  `shift fast hold slack`, which the step's own log gives.
