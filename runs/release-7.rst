@@ -5,7 +5,7 @@ Release-7 was ``make signoff SIGNOFF_RECORD=--record`` from a clean
 checkout of commit ``46c65cd``, 12 pinned threads, in an empty build
 folder. The flow and sign-off inputs of ``46c65cd`` are those of
 ``fdef308`` (release-6, ``runs/release-6.rst``); the commits between them
-changed records and documents only. Every stage of both levels ran anew,
+changed records, documents and the figure text of ``signoff/pending``. Every stage of both levels ran anew,
 and each level's final database came out equal, by SHA-1 of
 ``6_final.odb``, to release-6's: the quadrant's routed base layout, its
 three ECO rounds (``eco1``, ``eco2``, ``eco``) and the top's ECO'd layout.

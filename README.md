@@ -286,8 +286,10 @@ where it is a target:
   that the timer prints by rebuilding its name, a second time with the
   instance's brackets escaped, where resolving it through the timer's own
   pin object would not depend on how names are escaped. Each of the three
-  ECO rounds has its own target, stage key and parasitics step in both
-  Makefiles, where one round definition applied to each variant would do.
+  ECO rounds has its own target and stage key in `flow/Makefile` (the
+  round itself is one `eco_round` definition there) and its own target and
+  parasitics step in the top `Makefile`, where one round definition
+  applied to each variant would do.
 - Known weaknesses of the checks and the bench: `scripts/idle_power.py`
   and `scripts/scan_flush.py` each write their own copy of the kit's cell
   models with a clock-to-output delay on the flops, one on the flop and
